@@ -1,0 +1,1041 @@
+=============================================
+Dynamic occupancy grid filter specification
+=============================================
+
+Design
+======
+
+The dynamic occupancy grid filter keeps an evidential occupancy estimate and a
+Gaussian velocity estimate for each cell of a grid around the vehicle. The
+grid has 128 rows by 64 columns of 0.25 m cells and serves parking and
+low-speed maneuvers. Once a frame, each cell is predicted forward by its
+velocity, and the predicted grid is then updated with one radar measurement
+per cell.
+
+The design is built in ASAP7 for a 1.1 GHz clock. It consists of N_TILES
+copies of one hardened tile partition, each owning a sector of 32 x 32 cells,
+and a top level that parses the measurement stream, distributes it to the
+tiles, sequences the frame and collects the posterior grid. Everything you see
+at the ports, including the beat and word formats, is given in the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Top level and its sign-off configuration
+     - ``dog_filter``
+   * - Tile partition and its sign-off configuration
+     - ``dog_tile``, instances ``u_tile_R_C``
+   * - Tile count
+     - parameter ``N_TILES`` of ``dog_filter``, 8 (6 allowed), in two
+       columns of ``N_TILES / 2`` rows
+   * - Clock
+     - ``clk``
+   * - Reset
+     - ``rst_n``, active low, synchronous
+   * - Modes
+     - ``func`` and ``shift``
+   * - Memories
+     - ``fakeram_256x64`` (state) and ``fakeram_256x128`` (accumulator),
+       each behind a wrapper module
+
+Tile (R, C) has its row R counted from 0 in the south and its column C equal
+to 0 in the west and 1 in the east. Cell (r, c) of its sector is grid row
+32R + r and grid column 32C + c, with grid row 0 in the south and grid column 0
+in the west. Sector coordinates are the same in both columns. The east
+column's layout is mirrored, but its logic is not. The x axis runs along the
+columns (east positive) and the y axis along the rows (north positive). The
+grid therefore has 16 x N_TILES rows.
+
+Frame sequence
+==============
+
+A frame has two phases that cannot overlap, because every update needs the
+complete prediction and every prediction needs the previous posterior.
+
+The frame begins when the top accepts a frame-start beat. Configuration beats
+may come before it, and the values they carry take effect at that frame start.
+The top then pulses ``ctl_predict`` to all tiles.
+
+In the prediction phase each tile reads its 1,024 cells in raster order, one
+cell every two cycles. Each cell is moved by its velocity and split bilinearly
+over four target cells, and the four contributions are added into the
+accumulator entries of those targets. Targets outside the sector leave as
+fragments over the neighbor links and are added by the neighbor. A tile raises
+``sts_done`` when its cells are issued, its bank units are empty and each
+link into it has delivered its end marker. When all tiles are done, the top
+sends the header beat of the output frame and opens the ingress for the
+measurement beats.
+
+In the update phase exactly N_TILES x 512 measurement beats arrive, two cells
+a beat, in the sector-interleaved order. Beat k goes to tile k mod N_TILES, so
+each tile receives one beat every N_TILES cycles at the full ingress rate. A
+tile has two update half-lanes, one for each column parity, and each takes one
+cell every four cycles. A tile can therefore take a beat every four cycles,
+which is twice the rate it receives at N_TILES = 8 and 1.5 times the rate at
+N_TILES = 6. Each half-lane reads and clears the cell's accumulator entry,
+fuses the prediction with the measurement, writes the new state and emits the
+posterior cell. The posterior beats leave in the order of the measurement
+beats. Because the update clears each entry it reads, the next prediction
+starts from zeros.
+
+Short frames, stray and malformed beats and configuration changes are handled
+as the interface specification describes in its section Frame sequence at the
+ports.
+
+Throughput and frame time
+=========================
+
+The frame time runs from the acceptance of the frame-start beat to the
+acceptance of the frame's last output beat, with the ingress always valid and
+the output always ready. It must stay within 8,000 cycles. The top-level
+testbench prints the largest frame time of a run as ``FIGURE frame_cycles N``.
+
+Under uniform motion the bank demand of a tile is conserved, because whatever
+leaves a sector arrives from its neighbors. Converging motion concentrates
+contributions in one tile. A source cell reaches targets at most V = 2 cells
+away on each axis, and a tile in either column has the grid's outer edge on one
+side. At most (32 + 2V)(32 + V) = 36 x 34 = 1,224 source cells can therefore
+reach one tile, and each adds at most once into each of its four banks. The
+worst tile does at most 1,224 read-modify-writes per bank, which take 2,448
+cycles of prediction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Phase
+     - N_TILES = 8
+     - N_TILES = 6
+   * - Prediction, 1,024 cells at two cycles
+     - 2,048
+     - 2,048
+   * - Bank contention from arriving fragments, motion of one or two cells a
+       frame
+     - 64 to 200
+     - 64 to 200
+   * - Prediction, worst converging motion (1,224 slots, contention
+       included)
+     - 2,448
+     - 2,448
+   * - Fragment drain, pipeline fill and end markers
+     - about 60
+     - about 60
+   * - Update, two cells a cycle
+     - 4,096
+     - 3,072
+   * - Update latency and output drain
+     - about 50
+     - about 50
+   * - Total, typical motion
+     - 6,320 to 6,450
+     - 5,290 to 5,430
+   * - Total, worst converging motion
+     - about 6,650
+     - about 5,630
+
+The worst case above counts bank demand. A local cell issues only when all of
+its banks are free in one read cycle, so a fragment can cost the local cells a
+whole slot even when it uses a single bank. If every arriving fragment did so,
+the worst tile would take the 1,024 local slots plus one slot for each of at
+most 4 x 200 fragments from the 200 source cells outside it, 1,824 slots or
+3,648 cycles. The frame would then take about 7,850 cycles at N_TILES = 8 and
+about 6,830 at N_TILES = 6, still within the limit. The worst tile sends no
+fragments of its own in this case, so no transmit stall adds to it.
+
+The update phase runs at the ingress rate only while each tile has a
+measurement credit. A tile holds 8 credits and gets one beat every N_TILES
+cycles, so the credit loop (the top's distribution stages, the tile's port
+registers, the half-lane's fixed latency, the posterior output and the
+credit's return) must close within 64 cycles at N_TILES = 8 and 48 cycles at
+N_TILES = 6.
+
+Velocity format and displacement clamp
+======================================
+
+A cell's state holds occupied and free masses (8 bits each), a velocity mean
+per axis (12 bits each) and the covariance terms pxx, pyy and pxy (8 bits
+each). The encodings are listed in the interface specification, section
+Number formats.
+
+Velocity is signed, in cells per frame with 8 fraction bits, and is held within
+plus or minus 2 cells per frame on each axis (V = 2, codes -512 to 512). At
+0.25 m cells this is 0.5 m a frame, which covers parking and low-speed
+maneuvers. The clamp is applied wherever the update writes a velocity, so all
+stored velocities are inside it and the prediction's displacement, whose integer
+part runs from -2 to 2, needs no separate clamp.
+
+The clamp sets the widths of the accumulator and of the fragment. At most
+(2V + 1)^2 source cells can add into one accumulator entry. The 128-bit entry
+has to hold seven sums of that many contributions, and the 96-bit fragment has
+to carry seven contributions with a target address. At V = 2 (25 sources)
+12-bit contributions and 17-bit sums fit both and keep the fraction bits that
+the velocity and covariance moments need. At a clamp of 6 cells a frame (169
+sources) the same entry would have no fraction bits left for the velocity
+moments. With V = 2 each target also lies in the cell's sector or one of its
+eight neighbors, so a fragment goes to an edge neighbor directly or to a
+diagonal neighbor through one relay.
+
+Prediction
+==========
+
+For each cell (sector row r, column c) with state (o, f, vx, vy, pxx, pyy,
+pxy), the prediction pipeline computes the steps below. Shifts of signed values
+are arithmetic, so ``>>`` is floor division by a power of two. Process noise is
+not added here but in the update.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - Computation
+   * - Decay
+     - ``o' = (o * cfg_decay) >> 8``, ``f' = (f * cfg_decay) >> 8``
+   * - Displacement
+     - ``ix = vx >> 8`` (-2 to 2), ``fx = (vx >> 4) & 15``, and the same for
+       y (``iy``, ``fy``)
+   * - Weights
+     - ``wx0 = 16 - fx``, ``wx1 = fx``, ``wy0 = 16 - fy``, ``wy1 = fy``.
+       Target (a, b), with a and b in {0, 1}, is row ``r + iy + b`` and
+       column ``c + ix + a`` with weight ``w = wx_a * wy_b``. The four weights
+       sum to 256.
+   * - Zero weight
+     - A target with ``w = 0`` is dropped and takes no slot and no fragment.
+   * - Contributions
+     - ``co = (w * o') >> 4``, ``cf = (w * f') >> 4``,
+       ``cx = (co * vx) >> 10``, ``cy = (co * vy) >> 10``,
+       ``cxx = (co * pxx) >> 8``, ``cyy = (co * pyy) >> 8``,
+       ``cxy = (co * pxy) >> 8``, each 12 bits, ``co`` taken as the 12-bit
+       value of the first line
+
+With ``tr = r + iy + b`` and ``tc = c + ix + a``, each target goes to one of
+the destinations below. "Spine side" is east for the west column
+(``tile_col`` = 0) and west for the east column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Target
+     - Destination
+   * - ``tr`` and ``tc`` in 0 to 31
+     - local bank (``tr & 1``, ``tc & 1``), address ``{tr[4:1], tc[4:1]}``
+   * - ``tc`` outside, on the grid's outer side
+     - dropped, the target leaves the grid
+   * - ``tc`` outside on the spine side, ``tr`` in 0 to 31
+     - cross link, column ``tc - 32`` (west tile) or ``tc + 32`` (east tile)
+   * - ``tc`` outside on the spine side, ``tr`` outside
+     - cross link as a diagonal fragment, relayed north (``tr > 31``) or
+       south (``tr < 0``), row ``tr - 32`` or ``tr + 32``. Dropped by the
+       sender if that vertical neighbor does not exist.
+   * - ``tc`` in 0 to 31, ``tr > 31``
+     - north link, row ``tr - 32``, dropped if ``tile_north`` is 0
+   * - ``tc`` in 0 to 31, ``tr < 0``
+     - south link, row ``tr + 32``, dropped if ``tile_south`` is 0
+
+Parity interleaving puts the four targets of a cell in four different banks.
+Cells are issued in raster order (r from 0 to 31, c fastest), one every two
+cycles. Issue stalls while a bank the cell needs is taken by a fragment or a
+transmit queue it needs is full.
+
+Accumulator
+===========
+
+Each accumulator entry holds seven sums, one for each contribution field. The
+bit layout is given in the interface specification, section Accumulator entry.
+The widths follow from the contribution ranges and the 25 sources that can
+reach one entry. With ``w`` at most 256 and ``o'`` at most 255, ``co`` is at
+most 4,080, and the velocity and covariance bounds then limit the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - Sum
+     - Contribution range
+     - 25 contributions
+     - Width
+   * - so, sf
+     - 0 to 4,080
+     - 0 to 102,000
+     - 17 bits, unsigned
+   * - sx, sy
+     - -2,040 to 2,040
+     - -51,000 to 51,000
+     - 17 bits, signed
+   * - sxx, syy
+     - 0 to 4,064
+     - 0 to 101,600
+     - 17 bits, unsigned
+   * - sxy
+     - -2,040 to 2,024
+     - -51,000 to 50,600
+     - 17 bits, signed
+
+No sum can overflow, so the adds are plain and never saturate. An assertion in
+the bank unit fails on any wrap.
+
+The entry carries the mass-weighted covariance of its sources (``sxx`` is the
+sum of ``co * pxx``) instead of raw second moments about zero. The predicted
+variance is then a weighted mean of non-negative terms and needs no
+subtraction, so it can never turn negative through rounding or saturation. The
+spread between the mean velocities of sources that merge into one cell is not
+carried. The process noise ``cfg_q``, added in the update, covers it.
+
+Update arithmetic
+=================
+
+Each half-lane computes the new state of one cell from its accumulator entry
+(read, then written to zero), its measurement cell (zo, zf, z, hx, hy, zvalid)
+and the active configuration (q, r, gate and p_init from ``cfg_q``, ``cfg_r``,
+``cfg_gate`` and ``cfg_p_init``). The formats of these values are given in the
+interface specification, sections Number formats, Measurement cell and
+Configuration beat. ``sat(x, lo, hi)`` is ``min(max(x, lo), hi)``.
+
+Reciprocal
+----------
+
+All divisions in the update use one reciprocal, built from a 64-entry table
+and one Newton step, for an unsigned argument x from 1 to 2^17 - 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - Computation
+   * - Normalize
+     - ``n`` is the index of the leading one of x (0 to 16),
+       ``m = (x << 15) >> n``, so ``2^15 <= m < 2^16``
+   * - Seed
+     - ``i = (m >> 9) & 63``, ``y0 = T[i]`` with
+       ``T[i] = floor(2^31 / (2^15 + 512 * i + 256))`` (65,027 down to 32,896)
+   * - Newton step
+     - ``d = 2^31 - m * y0`` (signed),
+       ``y = y0 + ((y0 * (d >> 9)) >> 22)``
+   * - Result
+     - ``RECIP(x) = (y, n)``, with ``1/x`` approximated by ``y * 2^-(16 + n)``
+
+A sweep of this definition over all arguments from 1 to 2^17 - 1 gives a
+largest relative error of 7.4e-5 (at x = 65), against 7.8e-3 for the table
+seed alone. The result ``y`` lies between 32,768 and 65,532 and fits 16 bits.
+
+The quotient ``Q(a, x, k)`` approximates ``a * 2^k / x`` with rounding. With
+``(y, n) = RECIP(x)`` and ``sh = 16 + n - k``, it is
+``Q = (a * y + 2^(sh - 1)) >> sh``, for signed or unsigned ``a``. Wherever
+``Q`` is used below, ``sh`` is at least 1.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - Computation
+   * - 1\. Predicted masses
+     - ``op = min(so >> 4, 255)``, ``fp = min(sf >> 4, 255 - op)``,
+       ``up = 256 - op - fp``
+   * - 2\. Predicted motion
+     - If ``so < 16``, then ``vx = vy = 0``, ``pxx = pyy = p_init`` and
+       ``pxy = 0``. Otherwise ``vx = sat(Q(sx, so, 10), -512, 512)`` and
+       the same for vy,
+       ``pxx = min(Q(sxx, so, 8), 255)`` and the same for pyy,
+       ``pxy = sat(Q(sxy, so, 8), -128, 127)``.
+   * - 3\. Process noise and bounds (``BOUND``)
+     - ``pxx = sat(pxx + q, 2, 255)``, ``pyy = sat(pyy + q, 2, 255)``,
+       ``lim = min(pxx, pyy)``, ``pxy = sat(pxy, max(-lim, -128), min(lim, 127))``
+   * - 4\. Doppler update, only if ``zvalid`` = 1
+     - ``zp = (hx*vx + hy*vy) >> 7``, ``e = sat(z - zp, -2048, 2047)``,
+       ``phx = hx*pxx + hy*pxy``, ``phy = hx*pxy + hy*pyy``,
+       ``s = max(((hx*phx + hy*phy) >> 14) + r, 1)``.
+       The gate passes if ``e*e <= (gate*s) << 5``, and only then
+       ``px = phx >> 7``, ``py = phy >> 7``,
+       ``vx = sat(vx + Q(px*e, s, 0), -512, 512)`` and the same for vy with
+       ``py``, ``pxx = pxx - Q(px*px, s, 0)``, ``pyy = pyy - Q(py*py, s, 0)``,
+       ``pxy = pxy - Q(px*py, s, 0)``, then ``BOUND`` with ``q = 0``.
+   * - 5\. Occupancy fusion
+     - ``zf' = min(zf, 255 - zo)``, ``zu = 256 - zo - zf'``,
+       ``kc = op*zf' + fp*zo``, ``dn = 65536 - kc``,
+       ``on = op*(zo + zu) + up*zo``, ``fn = fp*(zf' + zu) + up*zf'``.
+       If ``dn < 1024`` (a conflict above 63/64, taken as total conflict),
+       then ``o = op`` and ``f = fp``. Full masses cannot be represented, so
+       the conflict never exceeds ``255*255`` and a threshold at exactly one
+       could not be reached.
+       Otherwise ``o = min(Q(on, dn, 8), 255)``,
+       ``f = min(Q(fn, dn, 8), 255 - o)``.
+   * - 6\. Write
+     - The new state (o, f, vx, vy, pxx, pyy, pxy) is written to the state
+       bank and sent as the posterior cell.
+
+The units work out as follows. ``e`` has 8 fraction bits, ``s``, ``px`` and
+``py`` have 7, ``phx`` and ``phy`` have 14, and ``gate`` has 4, so the gate
+compares the normalized innovation squared ``e^2 / s`` with ``gate``. The
+subtractions in step 4 must be done in a signed width wide enough for the
+result before ``BOUND`` floors it at 2. ``|pxy| <= min(pxx, pyy)`` keeps the
+covariance inside the Cauchy-Schwarz bound, so it stays positive
+semi-definite.
+
+Step 1 limits the predicted masses before fusion. When an occupied cell moves
+onto a free one, the occupied and free sums can together exceed one, and
+Dempster's rule would then work on a negative unknown mass. The limit keeps
+``op + fp <= 255``. The unlimited sums ``so`` and ``sf`` stay the divisors of
+the moments in step 2, so the limit changes no velocity or covariance.
+
+A cell without a measurement (zo = zf = 0, zvalid = 0) keeps ``op`` and ``fp``
+exactly, because ``Q(op * 256, 65536, 8) = op`` for each ``op`` from 0 to 255.
+Total conflict, a cell predicted fully occupied and measured fully free or the
+other way round, keeps the prediction instead of dividing by a value near zero.
+
+Bank unit
+=========
+
+Each of the four accumulator banks has a bank unit that does one
+read-modify-write per two-cycle slot. A free-running phase bit, common to all
+four banks of a tile, marks read cycles (phase 0) and write cycles (phase 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Cycle
+     - Phase
+     - Slot k
+   * - t
+     - read
+     - The bank address register holds the slot's address, and the SRAM reads
+       it.
+   * - t + 1
+     - write
+     - The SRAM read data is registered. The write of slot k - 1 is in flight
+       in this cycle.
+   * - t + 2
+     - read
+     - The sum is formed and registered. Slot k + 1 holds the address register.
+   * - t + 3
+     - write
+     - The sum is written at the slot's address.
+
+The read of slot k + 1 reaches the SRAM before the write of slot k, so the unit
+forwards. When the read data of a slot is registered and the write in flight in
+that cycle has the same address, the in-flight sum replaces the SRAM data. Two
+contributions to one entry therefore both land, whatever their spacing. Slots
+two or more apart need no forwarding, because the write has reached the SRAM
+before the later read.
+
+Arbitration for each read cycle is fixed priority: the north receive queue,
+then the south, then the cross, then the local cell. A fragment enters the
+bank address register directly from the receive input register when its queue
+is empty. The local cell issues only when all of its local target banks are
+free in that read cycle, and otherwise it waits a whole slot.
+
+Neighbor links
+==============
+
+Each facing edge of two tiles carries one link each way. A link moves one
+96-bit fragment word a cycle with a valid and a credit wire. A fragment holds
+the target's address in the receiving sector and the contribution already
+computed by the sender, so the receiver only adds. The cross link joins the
+two tiles of one row across the spine. A diagonal fragment goes over the cross
+link first and is relayed north or south by the cross neighbor. A fragment
+received on a north or south link is never relayed. The word format and the
+port behavior are given in the interface specification, sections Fragment word
+and Link protocol.
+
+Fragment latency
+----------------
+
+Ports are registered at both ends, arbitration is combinational into the bank
+address register, and an empty queue passes a fragment straight through.
+Without contention a fragment reaches the SRAM read of its target entry in
+exactly the cycles below, counting the cycle in which the sender's output
+register holds it as cycle 1.
+
+.. list-table:: Edge fragment
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Register or step
+   * - 1
+     - Sender's transmit output register
+   * - 2
+     - Receiver's receive input register
+   * - 3
+     - Receiver's bank address register (a read cycle)
+   * - 4
+     - SRAM read of the target entry
+
+.. list-table:: Relayed diagonal fragment
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Register or step
+   * - 1
+     - Sender's cross transmit output register
+   * - 2
+     - Relay's cross receive input register
+   * - 3
+     - Relay's north or south transmit output register
+   * - 4
+     - Receiver's receive input register
+   * - 5
+     - Receiver's bank address register (a read cycle)
+   * - 6
+     - SRAM read of the target entry
+
+The relayed case meets the 6-cycle limit with no cycle to spare. A fragment is
+delayed beyond these tables only by contention, which is one of the
+following:
+
+* it reaches the bank address stage in a write cycle and waits one cycle for
+  the read phase,
+* a fragment of higher priority takes its bank's read cycle,
+* its receive queue holds older fragments,
+* at a relay, the vertical transmit queue is occupied or has no credit.
+
+Assertions in the tile check both classes. A fragment that meets none of these
+conditions must reach the SRAM read in exactly the cycle given.
+
+Credits and end markers
+-----------------------
+
+Each receive queue holds 4 words, and each transmitter starts with 4 credits.
+Each word sent takes a credit, end markers included, and each word that
+leaves a receiver returns one, whether it waited in the queue or passed
+straight through. A word leaves a north or south receiver into a bank unit. A
+word leaves the cross receiver into a bank unit, or for a relayed fragment
+into the north or south transmit queue, where it may wait for a vertical
+credit.
+
+After its last cell is issued and its cross fragments have left, a tile
+sends an end marker on the cross link. On the north and south links it sends
+its marker only after its vertical fragments have left and the end marker
+of the incoming cross link has arrived, so the marker follows every relayed
+fragment. A link toward a missing neighbor sends nothing, and its incoming end
+marker counts as already received.
+
+The links cannot deadlock, because the waits form no cycle. The north and
+south receive queues drain only into bank units, which always serve fragments
+ahead of local cells, so their credits always return and the vertical
+transmit queues drain. The cross receive queue drains into bank units and into
+vertical transmit queues, which always drain, so the cross credits return too.
+The prediction waits only on banks and transmit queues. Because no fragment
+received vertically is ever relayed, the chain of waits always ends in a bank
+unit. The end markers add no cycle either. A vertical marker waits for the
+incoming cross marker, and a cross marker waits only for the sender's
+cells.
+
+Reset
+=====
+
+The only reset is ``rst_n``, active low and synchronous, and the design has a
+single clock domain, so a reset always covers the whole design. No flop has an
+asynchronous reset, because the kit's scan flops have none.
+
+The reset passes four registers: ``rst_q1`` and ``rst_q2`` in the top, one
+registered copy per tile (``tile_rst_q``, which drives the tile's ``rst_n``
+port), and the tile's own reset register. The ``in_ready`` register takes its
+reset from ``rst_q1``, one register ahead of the ingress logic, so no beat is
+accepted on an edge where the logic behind the port is in reset. The rest of
+the top takes its reset from ``rst_q2``. Number the rising edges from the first
+one at which ``rst_n`` is low as edge 1, and let ``rst_n`` stay low for L
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Registers
+     - In reset on edges
+   * - ``in_ready``
+     - 2 to L + 1
+   * - Top logic, ``out_valid`` included
+     - 3 to L + 2
+   * - Tile logic
+     - 5 to L + 4
+
+The minimum low time of ``rst_n`` is 6 cycles. That is the four registers of
+depth, the edge on which the deepest registers take the reset, and one cycle of
+margin. At that length every register of the design is in reset together on
+edges 5, 6 and 7. No transfer between the top and a tile, or between two tiles,
+can then survive on one side of the boundary only, so any valid, credit or
+end marker in flight is cleared on both sides. Registers behind a clock gate
+take the reset on the same edges as the rest of their tile, because each
+clock gate wrapper forces its enable while its unit is in reset.
+
+All control registers have a reset. When a tile leaves reset it runs its
+clearing sweep, which writes all eight banks at once for 256 cycles (addresses
+0 to 255). Each state entry receives the cleared cell, with both variances
+at ``cfg_p_init`` and the other fields at zero, and each accumulator entry
+receives zero. The tile then raises ``sts_ready``. ``in_ready`` stays low until
+every tile reports ``sts_ready``, and ``out_valid`` stays low until the first
+output frame begins. What a reset in mid-traffic does at the ports is given
+in the interface specification, section Reset at the ports.
+
+Clocks and modes
+================
+
+There is one clock, ``clk``, with no asynchronous clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 25 25
+
+   * - Mode
+     - ``scan_en``
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``func``
+     - 0
+     - 909 ps
+     - 27 ps
+     - 8 ps
+   * - ``shift``
+     - 1
+     - 10 ns
+     - 27 ps
+     - 8 ps
+
+Setup is timed at SS, 0.63 V and 100 C, with 5% on-chip variation on cells and
+nets, early and late. Hold is timed at SS and at FF. The SRAMs have only a
+typical view, so their instances take a 10% derate, and any figure that
+rests on those views is an estimate.
+
+The design has full scan, with scan flops throughout. Synthesis maps to DFFHQN,
+and a scripted step after synthesis swaps each for SDFH, because the platform's
+scan replacement does not work on ASAP7. The chains are stitched by location
+after global placement, four per tile and two in the top, each on a separate
+top-level port pair, so the top has 4 x N_TILES + 2 chains. The clock gates are
+the kit's ICG behind one wrapper (``dog_clock_gate``) with its SE pin on
+``scan_en``. The prediction pipeline, each update half-lane and each link
+receiver has a gate of its own.
+
+Timing budgets
+==============
+
+Inside a level a register-to-register path has 909 ps less the 27 ps
+uncertainty, with the derates above.
+
+The accumulator loop is timed as SRAM clock-to-output (218 ps, 240 ps with the
+10% derate) into the read data register, so no loop path runs through the
+macro. The three reciprocals in the update are feed-forward and can be
+pipelined freely. Latency inside the update lanes costs only the drain at the
+end of the frame, within the credit loop given in section `Throughput and
+frame time`_.
+
+The SRAMs require 50 ps of hold (55 ps derated) at every input. Their clock
+pins are taken off the register tree and driven about 40 ps early, and their
+address and data registers sit next to their pins. The hold padding then stays
+small and the read path gains the same 40 ps.
+
+Top ports
+---------
+
+The ingress (``in_valid``, ``in_data`` and ``in_ready``) has a 450 ps budget
+outside the design, because the sensor fusion fabric is far away. The output
+(``out_valid``, ``out_data`` and ``out_ready``) has 360 ps toward the adjacent
+perception accelerator. Both count from the mean clock arrival at the port
+registers. Each top-level data port is registered next to its pin.
+
+Tile ports
+----------
+
+Each tile port is registered inside the tile. On the top side, each signal
+between the spine and a tile passes exactly one top register next to the tile
+(its registered hop), so each crossing of the tile boundary is one
+register-to-register path with a part in the tile and a part in the top. The
+tile's budgets are that path split at the pin. With P = 909 ps and U = 27 ps,
+and all delays measured from the mean clock arrival at the registers
+concerned:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Port class
+     - Outside part of the path
+     - Tile budget
+   * - Spine inputs (``meas_``, ``cfg_``, ``ctl_``, ``post_credit``,
+       ``rst_n``)
+     - clock-to-output of the top's hop register and the wire from it to the
+       tile pin
+     - input delay equal to the outside part, leaving the tile
+       P - U less that part from pin to register
+   * - Spine outputs (``post_``, ``sts_``, ``meas_credit``)
+     - wire from the tile pin to the top's hop register and its setup
+     - output delay equal to the outside part
+   * - North and south links
+     - the neighbor tile's part and the 10 um channel between the rows
+     - the same budget O for the output part and for the input part in each
+       tile, with 2 O + channel wire at most P - U - 10 ps of tap spread
+   * - Cross links
+     - the neighbor tile's part and the wire across the 80 um spine
+     - as the north and south links, with the spine wire in place of the
+       channel
+
+The figures for each class are set in the tile's constraints from this split.
+Hold on the links needs more care, because linked tiles sit on different
+branches of the clock tree. The launch and capture tiles of a cross link share
+only the trunk from the clock entry to the root, so hold sees 5% of the whole
+uncommon tree at each end (about 20 to 30 ps at FF), plus the 8 ps uncertainty
+and up to 10 ps of tap mismatch. The tile's input budget covers the north-south
+case inside the tile, and the top adds the extra delay for the cross links in
+the spine.
+
+A project script times both levels together, flat, from the final netlists and
+extracted parasitics at SS and FF, and reports each tile-to-tile path. That
+run, not the sum of the budgets, is the timing sign-off across the hierarchy.
+
+Clock distribution
+==================
+
+The top's clock is a scripted H-tree on M6 and M7 with non-default width and
+spacing. It runs from the clock entry at the center of the south edge to one
+tap at each tile's clock pin. The tile's clock pin is an M5 pin over region E
+at mid-height, clear of the macros, with room for the tile's root buffer.
+
+A symmetric tree would have its root at the die center and its west arm across
+the thermal sensor keep-out. The root is therefore moved about 23 um north,
+above the keep-out, and each column arm drops the same 23 um back into the
+channel between the second and third tile rows. The arms then stay equal in
+length, and below the column level the tree is a plain H. Each level uses the
+same buffer cell, so the taps match at all corners. Buffers stand only in
+the spine and in the channels, never over a tile. The lengths below are for
+N_TILES = 8 on the die of section `Floorplan`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Level
+     - From and to (um)
+     - Length (um)
+   * - Trunk
+     - entry (181, 0) to root (181, 380), in the spine east of the keep-out
+     - 380
+   * - Column arm
+     - root to the column buffer at (95.75, 357) or (266.25, 357)
+     - 85 + 23
+   * - Row-pair arm
+     - column buffer to the row-pair buffer at y = 181 or y = 533
+     - 176
+   * - Tap arm
+     - row-pair buffer to the clock pin at tile mid-height
+     - 88
+   * - Entry to each tap
+     -
+     - about 752
+
+The tree script reports the tap arrivals at SS and FF, and their spread must be
+at most 10 ps. Insertion delay and skew are measured flat at SS with the 5%
+derate. Insertion must stay within 595 ps at each flop, and the budget is (top
+tree + tile tree) x 1.05 at most 575 ps, for example a top tree of 270 ps and a
+tile tree of 275 ps, which gives 572 ps. The remaining 20 ps are kept for the
+difference between these estimates and the extracted tree. Skew must stay
+within 100 ps. Skew inside a tile is held to 70 ps, and with the 10 ps tap
+spread the tiles stay within 80 ps. The top's registers are balanced into the
+tiles' arrival window, so they add nothing to that spread.
+
+Floorplan
+=========
+
+Utilization is standard cells (tap cells included, fill and decap excluded)
+plus macros, over the core area.
+
+Tile
+----
+
+The tile is sized for 53% utilization at placement and is roughly square. The
+first estimate, about 3,500 um2 of cells and 8,427 um2 of macros, gives a core
+of about 136 x 166 um (52.8%). The cell area is recomputed from the first
+synthesis, and the outline is fixed at RTL freeze.
+
+A 256x64 macro is 16.72 x 42 um and a 256x128 macro is 16.72 x 84 um, so each
+parity class stacks its accumulator bank over its state bank in a column
+126 um tall. Channels of at least 20 um above and below the columns give the
+166 um height. The macro pins all lie on one long edge on M4, and the macros
+block M1 to M4. The tile's only horizontal layers are M2 and M4, so each
+east-west route passes above or below the macro columns, and only M5 crosses a
+macro.
+
+The columns and regions stand as follows, from west to east in the west-column
+view (spine to the east). The east column is the same layout mirrored about
+the vertical axis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Part
+     - Width (um)
+     - Contents
+   * - Column A
+     - 16.72
+     - class (0,0), pins east, at the outer edge
+   * - Region W
+     - about 27
+     - even-column update half-lane, prediction pipeline, bank units of
+       classes (0,0) and (1,0), north and south link units
+   * - Column B
+     - 33.44
+     - classes (1,0) and (0,1) back to back, pins west and east
+   * - Region E
+     - about 27
+     - odd-column update half-lane, bank units of classes (0,1) and (1,1),
+       clock pin
+   * - Column C
+     - 16.72
+     - class (1,1), pins west
+   * - Spine strip
+     - about 15
+     - spine-side port registers, cross link units, tile control
+
+Each update half-lane sits beside both of its banks. Only the measurement and
+posterior words, the prediction's state reads and contributions for the
+odd-column banks, and the link traffic cross between the regions. The channels
+carry soft placement blockages. The table counts the nets that cross each
+macro column against the usable tracks of the two 20 um channels. M2 has 6
+free tracks in each 0.27 um row and M4 has one track every 48 nm, and the
+platform's global routing derate of 25% leaves about 646 tracks a channel, or
+1,292 for the two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - Bus crossing the column
+     - Column A
+     - Column B
+     - Column C
+   * - Measurement cells, 64 bits a lane with valid and a shared 9-bit
+       address and row parity
+     - 0
+     - 74
+     - 138
+   * - Posterior cells, 64 bits a lane with valid
+     - 0
+     - 65
+     - 129
+   * - State reads of the odd-column banks for the prediction (8-bit
+       address, 2 enables, 64 data bits)
+     - 0
+     - 74
+     - 0
+   * - Contributions to the odd-column banks (two 9-bit addresses with
+       valid, one 84-bit word a cycle, 2 busy flags)
+     - 0
+     - 104
+     - 0
+   * - North and south fragments for the odd-column banks (two 9-bit
+       addresses with valid, one 84-bit word a cycle)
+     - 0
+     - 102
+     - 0
+   * - Cross link traffic (97 bits each way, 2 flow-control wires)
+     - 0
+     - 196
+     - 196
+   * - Configuration (five 8-bit values)
+     - 0
+     - 40
+     - 40
+   * - Control, status, reset, sweep address and scan
+     - 0
+     - about 30
+     - about 30
+   * - Total
+     - 0
+     - about 685
+     - about 533
+   * - Share of 1,292 usable tracks
+     - 0%
+     - 53%
+     - 41%
+
+North and south link pins use M5 and stand above and below region W. Each bit
+of ``north_tx_`` lies at the same x as its partner bit of ``south_rx_``, and
+the same for ``north_rx_`` and ``south_tx_``, so the nets between tile rows run
+straight. The cross link pins are on M4 on the spine-side edge, clear of the
+top and bottom 25 um of that edge. The other spine-side ports take the rest of
+that edge.
+
+Top
+---
+
+At N_TILES = 8 the top has two columns of four tiles, the east column mirrored,
+around a vertical spine of 80 um. The channels between tile rows and at the
+north and south die edges are 10 um, and those at the east and west die edges
+5 um, within the 12 um limit. With 136 x 166 um tiles the die is 5 + 136 + 80 +
+136 + 5 = 362 um wide and 4 x 166 + 5 x 10 = 714 um tall. At N_TILES = 6 it
+loses the top row and is about 362 x 538 um.
+
+The thermal sensor keep-out is 30 x 30 um, centered 20 um west of the die
+center (181, 357), so it spans x = 146 to 176 um and y = 342 to 372 um. It
+lies in the spine between the second and third tile rows. It is a placement
+blockage and a routing blockage on M1 to M7. Power on M8 and M9 may cross it.
+
+The top logic sits in the spine. The ingress and the clock entry are at the
+south end, and the collection at the north end. The measurement bus runs up
+the spine with one register stage per tile row. Mirroring keeps y, so each
+cross link bit's transmit and receive pins lie on adjacent M4 tracks, and its
+net crosses the spine with a one-track jog. Because the cross link pins stay
+clear of the top and bottom 25 um of each tile edge, none of them lies beside
+the keep-out.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Layers
+   * - Tile
+     - signals and power on M1 to M5, with M1 and M2 rails and M5 straps
+   * - Top
+     - signals on M1 to M7, the clock tree on M6 and M7 (over the tiles too),
+       power on M8 and M9 with M6 and M7 straps down to the tiles' M5 straps
+
+Power and IR drop
+=================
+
+The power estimate uses 1.5 mW for each 256x64 macro and 2.5 mW for each
+256x128 macro, plus the logic's power from the workload. These are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part, N_TILES = 8
+     - Power (estimate)
+   * - 32 state macros
+     - 48 mW
+   * - 32 accumulator macros
+     - 80 mW
+   * - Logic
+     - about 270 mW
+   * - Total
+     - about 0.4 W, or 1.6 W/mm2 over 0.26 mm2
+
+The static drop may be at most 3% on each rail. The drops of the two levels
+add, so the limit is shared out as 1% inside a tile and 2% in the top grid. The
+top's M8 and M9 mesh covers the whole die and is fed at the chip's bumps, taken
+as each rail's bumps on a 50 um grid with a 16 um pad. That gives about 98
+bumps per rail over the die and about 6.5 mA per bump at 0.63 V. The tile's
+grid is its M1 and M2 rails and its M5 straps, which are its block pins.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Cells (estimate)
+     - SRAMs
+   * - Tile
+     - 26,000
+     - 4 x 256x64, 4 x 256x128
+   * - Top
+     - 14,000
+     - none
+   * - Whole design, N_TILES = 8
+     - 222,000
+     - 64
+
+The measured cell counts follow the first synthesis. ``N_TILES`` is then set
+to 6 or 8, whichever brings the total nearer 222,000, and the grid rows and
+frame time follow from it.
+
+Verification and sign-off
+=========================
+
+This specification and a bit-exact Python reference model come before the RTL.
+The model simulates from reset and writes each test case as the ingress beats
+and the expected output beats, header beats included. The self-checking
+top-level testbench must be written from this specification by an engineer
+other than the RTL's author. It feeds each case with a stall pattern of its
+choice and compares each output beat in order. The tile is tested where it
+stands, inside the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bench run
+     - Content
+   * - Smoke frame
+     - a short directed frame through all phases
+   * - Diagonal relay
+     - diagonal motion through each relay direction, one diagonal fragment
+       through an otherwise idle array, and a cross fragment that arrives in
+       a write cycle of a fully loaded bank, with the latency assertions
+   * - Configuration
+     - configuration beats between frames and within a frame
+   * - Short and malformed frames
+     - a frame 96 beats short, a configuration beat at position 2,000, two
+       frame-start beats in a row, stray and reserved beats, each followed by
+       a frame that matches the model
+   * - Converging motion
+     - worst converging motion at the clamp and uniform maximum motion toward
+       the spine, printing the frame time
+   * - Saturation corners
+     - 25 full-mass sources on one entry, total conflict, predicted masses
+       above one, all variances non-negative
+   * - Stalls
+     - stalls on both streams
+   * - Resets
+     - resets in mid-traffic at every offset of the ingress stream, at the
+       minimum length from a random start state, and a beat offered in the
+       first cycle after reset, with a port monitor that fails on any
+       handshake while the logic behind the port is in reset
+   * - Sustained workload
+     - continuous frames at the full rate, printing the frame time and giving
+       the activity for power
+
+Each run checks the header beat of each output frame. Assertions in the
+tile check the fragment latency classes and that no accumulator field wraps.
+
+The link protocol and the bank unit's forwarding are the block's ordering and
+hazard rules, so each is model-checked in Murphi (rumur) before its RTL is
+written. One model covers the link messages on a 2 x 2 tile array with credit
+counts of one and two. The other covers the bank unit cycle by cycle with its
+arbitration and forwarding. They check that no contribution is lost or
+counted twice, that every end marker follows its fragments, and that nothing
+deadlocks. ``make model`` runs them outside CI. Each counterexample becomes a
+bench test.
+
+Both levels have sign-off configurations, and the tile is run whole before the
+top. The sign-off command checks the testbench on RTL and netlists, coverage,
+mutants, equivalence, timing in all modes and corners, the electrical rules,
+the layout, the power grid and static IR drop, and DRC and LVS. The project's
+own scripts, run by ``make signoff``, cover the rest:
+
+* a scan shift simulation through each chain,
+* a short four-state simulation (Icarus) in which no control output is unknown
+  after reset,
+* flat timing across both levels at SS and FF,
+* the H-tree tap arrivals, and insertion delay and skew,
+* utilization, the Vt mix (SLVT at most 35% of cells) and hold buffer area
+  (under 10% of standard-cell area),
+* IR drop added across the levels.
+
+CI runs on every landing. It runs the sign-off command's lock, design and bench
+checks, with mutants from the first landing whose testbench passes and
+coverage from RTL freeze on. It runs the tile flow through global placement,
+with a script that holds the placed design and the flow's settings to the
+floorplan and scan targets (utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers), and the early sign-off run on each
+level. ``make signoff`` rebuilds all levels from a clean checkout to GDS and
+runs the full sign-off with the scripts above. It takes hours and runs outside
+CI.
