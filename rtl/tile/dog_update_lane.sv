@@ -1,0 +1,597 @@
+// Update half-lane
+module dog_update_lane (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [7:0]   cfg_q,
+  input  logic [7:0]   cfg_r,
+  input  logic [7:0]   cfg_gate,
+  input  logic [7:0]   cfg_p_init,
+  input  logic         cell_valid,
+  input  logic         cell_row_odd,
+  input  logic [7:0]   cell_addr,
+  input  logic [63:0]  cell_meas,
+  output logic [1:0]   acc_ce,
+  output logic [1:0]   acc_we,
+  output logic [7:0]   acc_addr,
+  input  logic [127:0] acc_rdata0,
+  input  logic [127:0] acc_rdata1,
+  output logic [1:0]   st_ce,
+  output logic [7:0]   st_addr,
+  output logic [63:0]  st_wdata,
+  output logic         out_valid,
+  output logic [63:0]  out_cell
+);
+
+  // A cell is worked on in slots of four cycles, aligned to the phase counter. Its first slot starts
+  // on the phase 0 cycle in which its accumulator read data arrives, and out_valid is high exactly
+  // LATENCY cycles later. A cell waits one to four cycles from cell_valid for that slot.
+  localparam int LATENCY = 37;
+  localparam int SLOTS = (LATENCY + 3) / 4;
+
+  // A signal suffix gives the first cycle, counted from the slot start, in which it holds the
+  // current cell. A register is loaded on the phase one below its suffix and then holds for four
+  // cycles. Every unit below is shared by phase, so each phase block lists what it takes in.
+
+  function automatic logic signed [31:0] clamp(
+    input logic signed [31:0] value,
+    input logic signed [31:0] low,
+    input logic signed [31:0] high
+  );
+    if (value < low) begin
+      return low;
+    end
+    if (value > high) begin
+      return high;
+    end
+    return value;
+  endfunction
+
+  // Gate the lane clock
+  logic             gclk;
+  logic             gate_enable;
+  logic             pending;
+  logic [SLOTS-1:0] slot_valid;
+
+  assign gate_enable = !rst_n || cell_valid || pending || (|slot_valid);
+
+  dog_clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (gate_enable),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // Count phases
+  logic [1:0] phase;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  // Hold the cell until its slot
+  logic        pending_bank;
+  logic [7:0]  pending_addr;
+  logic [44:0] pending_meas;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (cell_valid) begin
+      pending <= 1'b1;
+    end else if (phase == 2'd3) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (cell_valid) begin
+      pending_bank <= cell_row_odd;
+      pending_addr <= cell_addr;
+      pending_meas <= cell_meas[44:0];
+    end
+  end
+
+  // Read the entry on phase 3, clear it on phase 0
+  logic read_bank;
+
+  assign read_bank = cell_valid ? cell_row_odd : pending_bank;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      acc_ce <= 2'b00;
+      acc_we <= 2'b00;
+    end else begin
+      case (phase)
+        2'd2: begin
+          acc_ce <= (cell_valid || pending) ? {read_bank, !read_bank} : 2'b00;
+          acc_we <= 2'b00;
+        end
+        2'd3: begin
+          acc_we <= acc_ce;
+        end
+        default: begin
+          acc_ce <= 2'b00;
+          acc_we <= 2'b00;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (phase == 2'd2) begin
+      acc_addr <= cell_valid ? cell_addr : pending_addr;
+    end
+  end
+
+  // Advance slots
+  logic       slot_start;
+  logic [8:0] tag_37;
+
+  assign slot_start = phase == 2'd3;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else if (slot_start) begin
+      slot_valid <= {slot_valid[SLOTS-2:0], pending};
+    end
+  end
+
+  dog_delay #(.WIDTH(9), .DEPTH(SLOTS)) u_tag_delay (
+    .clk      (gclk),
+    .enable   (slot_start),
+    .in_data  ({pending_bank, acc_addr}),
+    .out_data (tag_37)
+  );
+
+  // Shared units, each selected by phase
+  logic [16:0]        reciprocal_operand;
+  logic [15:0]        reciprocal;
+  logic [4:0]         reciprocal_shift;
+  logic [7:0]         fuse_a;
+  logic [8:0]         fuse_b;
+  logic [8:0]         fuse_c;
+  logic [7:0]         fuse_d;
+  logic [16:0]        fuse_sum;
+  logic signed [10:0] dot1_a;
+  logic signed [10:0] dot1_b;
+  logic signed [18:0] dot1_sum;
+  logic signed [10:0] dot2_a;
+  logic signed [10:0] dot2_b;
+  logic signed [9:0]  dot2_c;
+  logic signed [18:0] dot2_sum;
+  logic signed [11:0] product1_a;
+  logic signed [9:0]  product1_b;
+  logic signed [15:0] product1_c;
+  logic signed [23:0] product1;
+  logic signed [11:0] product2_a;
+  logic signed [9:0]  product2_b;
+  logic signed [21:0] product2;
+  logic signed [7:0]  hx;
+  logic signed [7:0]  hy;
+
+  dog_reciprocal u_reciprocal (
+    .clk     (gclk),
+    .operand (reciprocal_operand),
+    .recip   (reciprocal),
+    .shift   (reciprocal_shift)
+  );
+
+  assign fuse_sum = 17'(fuse_a * fuse_b) + 17'(fuse_c * fuse_d);
+  assign dot1_sum = 19'(hx * dot1_a) + 19'(hy * dot1_b);
+  assign dot2_sum = 19'($signed(doppler_16[7:0]) * dot2_a) + 19'($signed(doppler_16[15:8]) * dot2_b) + 19'(dot2_c);
+  assign product1 = 24'(product1_a * product1_b) + 24'(product1_c);
+  assign product2 = 22'(product2_a * product2_b);
+
+  // Shared quotient engines
+  logic signed [2:0][21:0] quotient_dividend;
+  logic [2:0][15:0]        quotient_recip;
+  logic [2:0][4:0]         quotient_shift;
+  logic [2:0][3:0]         quotient_scale;
+  logic signed [23:0]      quotient [3];
+
+  for (genvar engine = 0; engine < 3; engine++) begin : g_quotient
+    dog_quotient u_quotient (
+      .clk      (gclk),
+      .dividend (quotient_dividend[engine]),
+      .recip    (quotient_recip[engine]),
+      .shift    (quotient_shift[engine]),
+      .scale    (quotient_scale[engine]),
+      .quotient (quotient[engine])
+    );
+  end
+
+  // Slot 0: capture entry and measurement
+  logic [44:0]  meas_0;
+  logic [118:0] entry_1;
+  logic [16:0]  so_1;
+  logic [16:0]  sf_1;
+  logic [7:0]   zo_0;
+  logic [7:0]   zf_0;
+
+  logic         bank_0;
+
+  always_ff @(posedge gclk) begin
+    if (slot_start) begin
+      meas_0 <= pending_meas;
+      bank_0 <= pending_bank;
+    end
+  end
+
+  assign so_1 = entry_1[16:0];
+  assign sf_1 = entry_1[33:17];
+  assign zo_0 = meas_0[7:0];
+  assign zf_0 = meas_0[15:8];
+
+  // Limit predicted and measured masses
+  logic [7:0] op_1;
+  logic [7:0] sf_limited_1;
+  logic [7:0] fp_1;
+  logic [7:0] zfc_0;
+
+  assign op_1 = (|so_1[16:12]) ? 8'd255 : so_1[11:4];
+  assign sf_limited_1 = (|sf_1[16:12]) ? 8'd255 : sf_1[11:4];
+  assign fp_1 = (sf_limited_1 > 8'd255 - op_1) ? 8'd255 - op_1 : sf_limited_1;
+  assign zfc_0 = (zf_0 > 8'd255 - zo_0) ? 8'd255 - zo_0 : zf_0;
+
+  // Registers of the remaining slots
+  logic [7:0]         op_2;
+  logic [7:0]         fp_2;
+  logic [8:0]         up_2;
+  logic [7:0]         zo_2;
+  logic [7:0]         zfc_2;
+  logic               small_2;
+  logic [16:0]        kc_3;
+  logic [16:0]        dn_4;
+  logic               conflict_4;
+  logic [16:0]        on_4;
+  logic [28:0]        doppler_4;
+  logic [84:0]        moments_5;
+  logic [16:0]        on_5;
+  logic [16:0]        fn_5;
+  logic [16:0]        fn_6;
+  logic               small_6;
+  logic [16:0]        on_8;
+  logic [16:0]        fn_8;
+  logic [28:0]        doppler_8;
+  logic [15:0]        so_recip_9;
+  logic [4:0]         so_shift_9;
+  logic [16:0]        syy_9;
+  logic [16:0]        sxy_9;
+  logic               small_10;
+  logic [28:0]        doppler_12;
+  logic signed [10:0] vx_13;
+  logic signed [10:0] vy_13;
+  logic [7:0]         pxx_13;
+  logic [7:0]         pyy_14;
+  logic signed [7:0]  pxy_14;
+  logic [7:0]         pxx_15;
+  logic [7:0]         pyy_15;
+  logic signed [18:0] zp_15;
+  logic [7:0]         o_16;
+  logic [7:0]         f_16;
+  logic signed [7:0]  pxy_16;
+  logic signed [11:0] e_16;
+  logic [16:0]        doppler_16;
+  logic signed [16:0] phx_17;
+  logic signed [16:0] phy_17;
+  logic signed [18:0] low_18;
+  logic signed [23:0] e_squared_18;
+  logic signed [18:0] high_19;
+  logic signed [23:0] e_squared_19;
+  logic [11:0]        s_20;
+  logic signed [9:0]  px_20;
+  logic signed [9:0]  py_20;
+  logic signed [11:0] e_20;
+  logic               zvalid_20;
+  logic [23:0]        gate_variance_21;
+  logic               pass_22;
+  logic signed [9:0]  px_24;
+  logic signed [9:0]  py_24;
+  logic signed [11:0] e_24;
+  logic signed [21:0] pxx_gain_27;
+  logic signed [21:0] pyy_gain_28;
+  logic signed [21:0] pxy_gain_28;
+  logic signed [9:0]  px_28;
+  logic signed [9:0]  py_28;
+  logic signed [11:0] e_28;
+  logic signed [21:0] vx_gain_29;
+  logic [15:0]        s_recip_30;
+  logic [4:0]         s_shift_30;
+  logic signed [21:0] vy_gain_30;
+  logic signed [10:0] vx_33;
+  logic signed [10:0] vy_33;
+  logic [7:0]         pxx_31;
+  logic [7:0]         pyy_31;
+  logic signed [7:0]  pxy_32;
+  logic [7:0]         o_36;
+  logic [7:0]         f_36;
+  logic signed [10:0] vx_34;
+  logic signed [10:0] vy_35;
+  logic signed [24:0] pxx_35;
+  logic signed [24:0] pyy_35;
+  logic [7:0]         pxx_36;
+  logic [7:0]         pyy_36;
+  logic signed [24:0] pxy_36;
+  logic signed [7:0]  pxy_bounded;
+
+  // The first dot unit forms zp on phase 2 from the earlier copy of the direction.
+  assign hx = (phase == 2'd2) ? $signed(doppler_12[19:12]) : $signed(doppler_16[7:0]);
+  assign hy = (phase == 2'd2) ? $signed(doppler_12[27:20]) : $signed(doppler_16[15:8]);
+
+  // Select unit operands by phase
+  always_comb begin
+    reciprocal_operand = {5'd0, s_20};
+    fuse_a = op_2;
+    fuse_b = {1'b0, zfc_2};
+    fuse_c = up_2;
+    fuse_d = zo_2;
+    dot1_a = vx_13;
+    dot1_b = vy_13;
+    dot2_a = 11'(pxy_16);
+    dot2_b = $signed({3'd0, pyy_15});
+    dot2_c = '0;
+    product1_a = 12'(px_24);
+    product1_b = py_24;
+    product1_c = '0;
+    product2_a = e_28;
+    product2_b = px_28;
+    quotient_dividend[0] = 22'(pxx_gain_27);
+    quotient_dividend[1] = 22'(pxx_gain_27);
+    quotient_dividend[2] = 22'(pyy_gain_28);
+    quotient_recip = {3{s_recip_30}};
+    quotient_shift = {3{s_shift_30}};
+    quotient_scale = '0;
+
+    case (phase)
+      2'd0: begin
+        reciprocal_operand = dn_4;
+        fuse_a = fp_2;
+        fuse_b = 9'd256 - 9'(zo_2);
+        fuse_c = up_2;
+        fuse_d = zfc_2;
+        dot1_a = $signed({3'd0, pxx_15});
+        dot1_b = 11'(pxy_16);
+        product1_a = $signed({1'b0, s_20[10:0]});
+        product1_b = $signed({2'd0, cfg_gate});
+        product2_a = e_28;
+        product2_b = px_28;
+        quotient_dividend[0] = 22'($signed(moments_5[16:0]));
+        quotient_dividend[1] = 22'($signed(moments_5[33:17]));
+        quotient_dividend[2] = 22'(moments_5[50:34]);
+        quotient_recip = {3{reciprocal}};
+        quotient_shift = {3{reciprocal_shift}};
+        quotient_scale = {4'd8, 4'd10, 4'd10};
+      end
+      2'd1: begin
+        reciprocal_operand = (so_1[16:4] == 13'd0) ? 17'd16 : so_1;
+        dot1_a = $signed({3'd0, phx_17[7:0]});
+        dot1_b = $signed({3'd0, phy_17[7:0]});
+        product1_a = e_16;
+        product1_b = $signed({2'd0, e_16[7:0]});
+        product2_a = e_28;
+        product2_b = py_28;
+        quotient_dividend[0] = 22'(syy_9);
+        quotient_dividend[1] = 22'($signed(sxy_9));
+        quotient_dividend[2] = vx_gain_29;
+        quotient_recip = {reciprocal, so_recip_9, so_recip_9};
+        quotient_shift = {reciprocal_shift, so_shift_9, so_shift_9};
+        quotient_scale = {4'd0, 4'd8, 4'd8};
+      end
+      2'd2: begin
+        reciprocal_operand = {5'd0, s_20};
+        fuse_a = op_2;
+        fuse_b = {1'b0, zfc_2};
+        fuse_c = {1'b0, fp_2};
+        fuse_d = zo_2;
+        dot2_a = 11'($signed(phx_17[16:8]));
+        dot2_b = 11'($signed(phy_17[16:8]));
+        dot2_c = 10'(low_18 >>> 8);
+        product1_a = e_16;
+        product1_b = 10'($signed(e_16[11:8]));
+        product1_c = 16'(e_squared_18 >>> 8);
+        product2_a = 12'(px_24);
+        product2_b = px_24;
+        quotient_dividend[0] = vy_gain_30;
+        quotient_dividend[1] = 22'(pxx_gain_27);
+        quotient_dividend[2] = 22'(pyy_gain_28);
+      end
+      default: begin
+        fuse_a = op_2;
+        fuse_b = 9'd256 - 9'(zfc_2);
+        fuse_c = up_2;
+        fuse_d = zo_2;
+        product1_a = 12'(px_24);
+        product1_b = py_24;
+        product2_a = 12'(py_24);
+        product2_b = py_24;
+        quotient_dividend[0] = 22'(on_8);
+        quotient_dividend[1] = 22'(fn_8);
+        quotient_dividend[2] = 22'(pxy_gain_28);
+        quotient_recip = {s_recip_30, reciprocal, reciprocal};
+        quotient_shift = {s_shift_30, reciprocal_shift, reciprocal_shift};
+        quotient_scale = {4'd0, 4'd8, 4'd8};
+      end
+    endcase
+  end
+
+  // Phase 0: entry, moments, fn, predicted mean, P h, gate variance, px e
+  always_ff @(posedge gclk) begin
+    if (phase == 2'd0) begin
+      entry_1 <= bank_0 ? acc_rdata1[118:0] : acc_rdata0[118:0];
+      moments_5 <= entry_1[118:34];
+      on_5 <= conflict_4 ? {1'b0, op_2, 8'd0} : on_4;
+      fn_5 <= fuse_sum;
+      so_recip_9 <= reciprocal;
+      so_shift_9 <= reciprocal_shift;
+      syy_9 <= moments_5[67:51];
+      sxy_9 <= moments_5[84:68];
+      vx_13 <= small_10 ? '0 : 11'(clamp(32'(quotient[0]), -32'sd512, 32'sd512));
+      vy_13 <= small_10 ? '0 : 11'(clamp(32'(quotient[1]), -32'sd512, 32'sd512));
+      pxx_13 <= small_10 ? cfg_p_init : 8'(clamp(32'(quotient[2]), 32'sd0, 32'sd255));
+      phx_17 <= 17'(dot1_sum);
+      phy_17 <= 17'(dot2_sum);
+      gate_variance_21 <= 24'(product1);
+      vx_gain_29 <= product2;
+    end
+  end
+
+  // Phase 1: fusion operands, fn, predicted variance and covariance, low h'Ph, e^2, vy gain
+  always_ff @(posedge gclk) begin
+    if (phase == 2'd1) begin
+      op_2 <= op_1;
+      fp_2 <= fp_1;
+      up_2 <= 9'd256 - 9'(op_1) - 9'(fp_1);
+      zo_2 <= zo_0;
+      zfc_2 <= zfc_0;
+      small_2 <= so_1[16:4] == 13'd0;
+      fn_6 <= conflict_4 ? {1'b0, fp_2, 8'd0} : fn_5;
+      small_6 <= small_2;
+      small_10 <= small_6;
+      pyy_14 <= small_10 ? cfg_p_init : 8'(clamp(32'(quotient[0]), 32'sd0, 32'sd255));
+      pxy_14 <= small_10 ? '0 : 8'(clamp(32'(quotient[1]), -32'sd128, 32'sd127));
+      low_18 <= dot1_sum;
+      e_squared_18 <= product1;
+      pass_22 <= zvalid_20 && {5'd0, e_squared_19} <= {gate_variance_21, 5'd0};
+      s_recip_30 <= reciprocal;
+      s_shift_30 <= reciprocal_shift;
+      vy_gain_30 <= product2;
+      vx_34 <= 11'(clamp(32'(vx_33) + 32'(quotient[2]), -32'sd512, 32'sd512));
+    end
+  end
+
+  // Phase 2: conflict, process noise, zp, high h'Ph, e^2, px^2, corrected vy, pxx, pyy
+  always_ff @(posedge gclk) begin
+    if (phase == 2'd2) begin
+      kc_3 <= fuse_sum;
+      pxx_15 <= 8'(clamp(32'(pxx_13) + 32'(cfg_q), 32'sd2, 32'sd255));
+      pyy_15 <= 8'(clamp(32'(pyy_14) + 32'(cfg_q), 32'sd2, 32'sd255));
+      zp_15 <= dot1_sum;
+      high_19 <= dot2_sum;
+      e_squared_19 <= {product1[15:0], e_squared_18[7:0]};
+      pxx_gain_27 <= product2;
+      vy_35 <= 11'(clamp(32'(vy_33) + 32'(quotient[0]), -32'sd512, 32'sd512));
+      pxx_35 <= 25'($signed({1'b0, pxx_31})) - 25'(quotient[1]);
+      pyy_35 <= 25'($signed({1'b0, pyy_31})) - 25'(quotient[2]);
+    end
+  end
+
+  // Phase 3: dn, on, posterior masses, e, s, gated px and py, py^2, pxy, corrected pxy
+  always_ff @(posedge gclk) begin
+    if (phase == 2'd3) begin
+      dn_4 <= (kc_3 > 17'd64512) ? 17'd65536 : 17'd65536 - kc_3;
+      conflict_4 <= kc_3 > 17'd64512;
+      on_4 <= fuse_sum;
+      doppler_4 <= meas_0[44:16];
+      on_8 <= on_5;
+      fn_8 <= fn_6;
+      doppler_8 <= doppler_4;
+      doppler_12 <= doppler_8;
+      o_16 <= 8'(clamp(32'(quotient[0]), 32'sd0, 32'sd255));
+      f_16 <= 8'(clamp(32'(quotient[1]), 32'sd0, 32'sd255 - 32'(clamp(32'(quotient[0]), 32'sd0, 32'sd255))));
+      pxy_16 <= pxy_bounded;
+      e_16 <= 12'(clamp(32'($signed(doppler_12[11:0])) - 32'(zp_15 >>> 7), -32'sd2048, 32'sd2047));
+      doppler_16 <= doppler_12[28:12];
+      s_20 <= 12'(clamp(32'(high_19 >>> 6) + 32'(cfg_r), 32'sd1, 32'sd4095));
+      px_20 <= 10'(phx_17 >>> 7);
+      py_20 <= 10'(phy_17 >>> 7);
+      e_20 <= e_16;
+      zvalid_20 <= doppler_16[16];
+      px_24 <= pass_22 ? px_20 : '0;
+      py_24 <= pass_22 ? py_20 : '0;
+      e_24 <= e_20;
+      pyy_gain_28 <= product2;
+      pxy_gain_28 <= 22'(product1);
+      px_28 <= px_24;
+      py_28 <= py_24;
+      e_28 <= e_24;
+      pxx_36 <= 8'(clamp(32'(pxx_35), 32'sd2, 32'sd255));
+      pyy_36 <= 8'(clamp(32'(pyy_35), 32'sd2, 32'sd255));
+      pxy_36 <= 25'(pxy_32) - 25'(quotient[2]);
+    end
+  end
+
+  // Bound the covariance, first after process noise, then after the update
+  logic [7:0]         bound_pxx;
+  logic [7:0]         bound_pyy;
+  logic signed [24:0] bound_pxy;
+
+  assign bound_pxx = (phase == 2'd3) ? pxx_15 : pxx_36;
+  assign bound_pyy = (phase == 2'd3) ? pyy_15 : pyy_36;
+  assign bound_pxy = (phase == 2'd3) ? 25'(pxy_14) : pxy_36;
+
+  dog_covariance_bound #(.WIDTH(25)) u_bound (
+    .pxx    (bound_pxx),
+    .pyy    (bound_pyy),
+    .pxy_in (bound_pxy),
+    .pxy    (pxy_bounded)
+  );
+
+  // Carry the prior and the masses to the correction
+  dog_delay #(.WIDTH(22), .DEPTH(5)) u_velocity_delay (
+    .clk      (gclk),
+    .enable   (phase == 2'd0),
+    .in_data  ({vx_13, vy_13}),
+    .out_data ({vx_33, vy_33})
+  );
+
+  dog_delay #(.WIDTH(16), .DEPTH(4)) u_variance_delay (
+    .clk      (gclk),
+    .enable   (phase == 2'd2),
+    .in_data  ({pxx_15, pyy_15}),
+    .out_data ({pxx_31, pyy_31})
+  );
+
+  dog_delay #(.WIDTH(8), .DEPTH(4)) u_covariance_delay (
+    .clk      (gclk),
+    .enable   (phase == 2'd3),
+    .in_data  (pxy_16),
+    .out_data (pxy_32)
+  );
+
+  dog_delay #(.WIDTH(16), .DEPTH(5)) u_mass_delay (
+    .clk      (gclk),
+    .enable   (phase == 2'd3),
+    .in_data  ({o_16, f_16}),
+    .out_data ({o_36, f_36})
+  );
+
+  // Write state, emit posterior
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      st_ce <= 2'b00;
+    end else begin
+      out_valid <= phase == 2'd0 && slot_valid[SLOTS-1];
+      st_ce <= (phase == 2'd0 && slot_valid[SLOTS-1]) ? {tag_37[8], !tag_37[8]} : 2'b00;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (phase == 2'd0) begin
+      st_addr <= tag_37[7:0];
+      out_cell <= {pxy_bounded, pyy_36, pxx_36, 12'(vy_35), 12'(vx_34), f_36, o_36};
+    end
+  end
+
+  assign st_wdata = out_cell;
+
+  // Check cell spacing once a reset has been seen
+  // The guard is read only by the assertions, so synthesis removes it.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  cell_spacing: assert property (@(posedge gclk)
+    !reset_seen || !rst_n || !cell_valid || !pending || phase == 2'd3);
+
+endmodule
