@@ -528,7 +528,7 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
     parser.add_argument("names", nargs="*", help="cases to write (default: every case)")
-    parser.add_argument("--tiles", type=int, default=8, choices=(6, 8), help="N_TILES of the cases")
+    parser.add_argument("--tiles", type=int, default=6, choices=(6, 8), help="N_TILES of the cases")
     parser.add_argument("--out", default=CASES_FOLDER, help="folder that receives the case folders")
     arguments = parser.parse_args()
 

@@ -5,7 +5,7 @@ module dog_filter_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int N_TILES = 8;
+  localparam int N_TILES = 6;
   localparam int BEATS = N_TILES * 512;
   localparam int SCAN_CHAINS = 4 * N_TILES + 2;
   localparam int CASE_BEATS = 32768;

@@ -1,7 +1,7 @@
 // Dynamic occupancy grid filter
 
 module dog_filter #(
-  parameter int N_TILES = 8
+  parameter int N_TILES = 6
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
