@@ -639,7 +639,7 @@ Each tile sends one end marker on each existing outgoing link per prediction.
 The cross marker follows the tile's last cross fragment. A north or south
 marker follows the tile's last fragment on that link and each fragment
 relayed onto it, because it is sent only after the incoming cross link's end
-marker has arrived. A tile raises ``sts_done`` when its cells are issued,
+marker has been taken from the head of the cross receive queue. A tile raises ``sts_done`` when its cells are issued,
 its bank units are empty and each existing incoming link has delivered its
 end marker. The cycle rules and the latency of a fragment are given in the
 specification, section Neighbor links.

@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The neighbour links and the accumulator bank units carry the ordering and
+The neighbor links and the accumulator bank units carry the ordering and
 hazard rules of the tile. Both are checked with Murphi models before their RTL
 is written. The link model follows the messages between four tiles, and the
 bank model follows one bank unit cycle by cycle. Each model runs at the
@@ -39,8 +39,8 @@ and one cross link in each direction. The model contains:
 * the end marker rules and the done condition of the specification.
 
 Each tile of the south row issues one fragment of each class: an edge
-fragment to its vertical neighbour, an edge fragment to its cross neighbour
-and a diagonal fragment through the cross neighbour. A cell may send any
+fragment to its vertical neighbor, an edge fragment to its cross neighbor
+and a diagonal fragment through the cross neighbor. A cell may send any
 combination of the three at once. The north row sends only its end markers.
 The model is built with ``CREDITS`` set to 1 and to 2.
 
@@ -80,8 +80,8 @@ The model leaves out the following:
 * more than one fragment of a class per tile,
 * cells that send more than two fragments on one link,
 * transmit queues deeper than two entries and receive queues deeper than two,
-* tiles with both a north and a south neighbour,
-* missing neighbours and their straps,
+* tiles with both a north and a south neighbor,
+* missing neighbors and their straps,
 * cycle timing, the receive bypass and the latency table,
 * bank contention, because a bank unit is taken to accept a fragment within
   a slot,
@@ -161,8 +161,10 @@ Where the specification does not fix a rule, the models use the following.
   relayed fragment at the head of the cross receive queue holds up every entry
   behind it until the vertical transmit queue has room. Relayed and own
   fragments enter the vertical transmit queue in the order they arrive.
-* A cell issues only when every transmit queue it needs has room for all of
-  the fragments that the cell sends on it.
+* A cell that sends several fragments at once issues only when every
+  transmit queue it needs has room for all of them. Because a cell may also
+  send a single fragment, the model covers a tile that issues a cell's
+  fragments one at a time as well.
 * Done is taken as a function of the state, because none of its terms falls
   within a frame.
 * A vertical receiver drains into the banks as the message arrives. The time a
@@ -229,8 +231,8 @@ run.
 Findings for the specification
 ------------------------------
 
-Two rules need to be stated exactly in the Neighbour links section of the
-specification.
+Two rules need to be stated exactly in the specification, section Neighbor
+links, under Credits and end markers.
 
 The vertical end marker must wait until the cross end marker has been taken
 from the head of the cross receive queue, not until it has arrived. With one
@@ -241,7 +243,8 @@ marker would overtake it.
 
 A cell can send up to four fragments on one link. For example, cell (31, 31)
 of a west tile moving by +1.5 cells a frame on both axes sends four diagonal
-fragments over the cross link. A cell issues only when each transmit queue it
-needs has room for all of its fragments on that link, so each transmit queue
-must hold at least four entries. With a shallower queue such a cell never
-issues, as the last counterexample shows on a smaller scale.
+fragments over the cross link. The specification must say how such a cell is
+issued. If it waits for room for all of its fragments at once, each transmit
+queue must hold at least four entries, because with a shallower queue the cell
+never issues, as the last counterexample shows on a smaller scale. If the
+fragments enter the queues one at a time, as in the tile RTL, any depth works.

@@ -517,8 +517,11 @@ credit.
 After its last cell is issued and its cross fragments have left, a tile
 sends an end marker on the cross link. On the north and south links it sends
 its marker only after its vertical fragments have left and the end marker
-of the incoming cross link has arrived, so the marker follows every relayed
-fragment. A link toward a missing neighbor sends nothing, and its incoming end
+of the incoming cross link has been taken from the head of the cross receive
+queue, so the marker follows every relayed fragment. Waiting only for the
+marker to arrive is not enough with two or more credits, because a relayed
+fragment can still sit ahead of it in the queue (the link model finds this
+at two credits). A link toward a missing neighbor sends nothing, and its incoming end
 marker counts as already received.
 
 The links cannot deadlock, because the waits form no cycle. The north and
