@@ -18,18 +18,24 @@ module dog_quotient (
     product_1 <= dividend[7:0] * recip;
     dividend_1 <= dividend[21:8];
     recip_1 <= recip;
-    shift_1 <= 6'd15 + 6'(shift) - 6'(scale);
+    shift_1 <= 6'd16 + 6'(shift) - 6'(scale);
   end
 
-  // add the middle byte
+  // add the middle byte and the rounding bit
+  // The rounding term 2^(sh-1) is added here, not after the shift, so the last stage holds only
+  // the shifter. It never falls into the low byte, because sh is at least 10 wherever the
+  // quotient is used.
+  logic [24:0]       rounding;
   logic [24:0]       product_2;
   logic [7:0]        low_2;
   logic signed [5:0] dividend_2;
   logic [15:0]       recip_2;
   logic [5:0]        shift_2;
 
+  assign rounding = 25'(1) << (shift_1 - 6'd9);
+
   always_ff @(posedge clk) begin
-    product_2 <= 25'(product_1[23:8]) + 25'(dividend_1[7:0] * recip_1);
+    product_2 <= 25'(product_1[23:8]) + 25'(dividend_1[7:0] * recip_1) + rounding;
     low_2 <= product_1[7:0];
     dividend_2 <= dividend_1[13:8];
     recip_2 <= recip_1;
@@ -47,18 +53,13 @@ module dog_quotient (
     shift_3 <= shift_2;
   end
 
-  // shift by sh - 1, then round the last bit
-  // Adding one before the final shift equals adding 2^(sh-1) before a shift by sh.
+  // shift by sh
   logic signed [39:0] product;
-  logic signed [39:0] shifted;
-  logic signed [24:0] rounded;
 
   assign product = {product_3, low_3};
-  assign shifted = product >>> shift_3;
-  assign rounded = shifted[24:0] + 25'sd1;
 
   always_ff @(posedge clk) begin
-    quotient <= rounded[24:1];
+    quotient <= 24'(product >>> shift_3);
   end
 
 endmodule

@@ -41,14 +41,14 @@ module dog_reciprocal (
   end
 
   // normalise to 2^15 <= m < 2^16
-  logic [31:0] normal;
-  logic [15:0] mantissa_1;
+  logic [14:0] normal;
+  logic [14:0] mantissa_1;
   logic [4:0]  shift_1;
 
-  assign normal = {operand, 15'd0} >> lead;
+  assign normal = 15'({operand, 15'd0} >> lead);
 
   always_ff @(posedge clk) begin
-    mantissa_1 <= normal[15:0];
+    mantissa_1 <= normal;
     shift_1 <= lead;
   end
 
@@ -91,7 +91,7 @@ module dog_reciprocal (
                   - $signed({2'b00, low_top_3 ? seed_3 : 16'd0, 8'd0});
 
   always_ff @(posedge clk) begin
-    scaled_4 <= residual[24:9];
+    scaled_4 <= 16'(residual >>> 9);
     seed_4 <= seed_3;
     shift_4 <= shift_3;
   end
@@ -118,7 +118,7 @@ module dog_reciprocal (
   assign step = 33'($signed({1'b0, seed_5}) * scaled_high_5) * 33'sd256 + $signed({9'd0, step_low_5});
 
   always_ff @(posedge clk) begin
-    correction_6 <= step[32:22];
+    correction_6 <= 11'(step >>> 22);
     seed_6 <= seed_5;
     shift_6 <= shift_5;
   end

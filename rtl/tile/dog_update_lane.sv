@@ -31,7 +31,20 @@ module dog_update_lane (
 
   // A signal suffix gives the first cycle, counted from the slot start, in which it holds the
   // current cell. A register is loaded on the phase one below its suffix and then holds for four
-  // cycles. Every unit below is shared by phase, so each phase block lists what it takes in.
+  // cycles. Each shared unit serves one step per phase, with the cycle in parentheses:
+  //
+  //   unit         phase 0        phase 1        phase 2         phase 3
+  //   reciprocal   dn (4)         so (1)         s (22)          unused
+  //   quotient 0   sx (8)         syy (9)        vy gain (30)    on (11)
+  //   quotient 1   sy (8)         sxy (9)        pxx gain (30)   fn (11)
+  //   quotient 2   sxx (8)        vx gain (29)   pyy gain (30)   pxy gain (31)
+  //   fuse         fn (4)         unused         kc (2)          on (3)
+  //   dot 1        P h x (16)     low h'Ph (17)  zp (14)         unused
+  //   dot 2        P h y (16)     unused         high h'Ph (18)  unused
+  //   product 1    gate s (20)    e e low (17)   e e high (18)   px py (27)
+  //   product 2    px e (28)      py e (29)      px px (26)      py py (27)
+  //
+  // The reciprocal answers seven cycles after its operand, a quotient four cycles after its input.
 
   function automatic logic signed [31:0] clamp(
     input logic signed [31:0] value,
@@ -182,12 +195,6 @@ module dog_update_lane (
     .shift   (reciprocal_shift)
   );
 
-  assign fuse_sum = 17'(fuse_a * fuse_b) + 17'(fuse_c * fuse_d);
-  assign dot1_sum = 19'(hx * dot1_a) + 19'(hy * dot1_b);
-  assign dot2_sum = 19'($signed(doppler_16[7:0]) * dot2_a) + 19'($signed(doppler_16[15:8]) * dot2_b) + 19'(dot2_c);
-  assign product1 = 24'(product1_a * product1_b) + 24'(product1_c);
-  assign product2 = 22'(product2_a * product2_b);
-
   // Shared quotient engines
   logic signed [2:0][21:0] quotient_dividend;
   logic [2:0][15:0]        quotient_recip;
@@ -235,7 +242,7 @@ module dog_update_lane (
   logic [7:0] zfc_0;
 
   assign op_1 = (|so_1[16:12]) ? 8'd255 : so_1[11:4];
-  assign sf_limited_1 = (|sf_1[16:12]) ? 8'd255 : sf_1[11:4];
+  assign sf_limited_1 = (sf_1 >= 17'd4096) ? 8'd255 : 8'(sf_1 >> 4);
   assign fp_1 = (sf_limited_1 > 8'd255 - op_1) ? 8'd255 - op_1 : sf_limited_1;
   assign zfc_0 = (zf_0 > 8'd255 - zo_0) ? 8'd255 - zo_0 : zf_0;
 
@@ -323,6 +330,13 @@ module dog_update_lane (
   // The first dot unit forms zp on phase 2 from the earlier copy of the direction.
   assign hx = (phase == 2'd2) ? $signed(doppler_12[19:12]) : $signed(doppler_16[7:0]);
   assign hy = (phase == 2'd2) ? $signed(doppler_12[27:20]) : $signed(doppler_16[15:8]);
+
+  // Form products
+  assign fuse_sum = 17'(fuse_a * fuse_b) + 17'(fuse_c * fuse_d);
+  assign dot1_sum = 19'(hx * dot1_a) + 19'(hy * dot1_b);
+  assign dot2_sum = 19'($signed(doppler_16[7:0]) * dot2_a) + 19'($signed(doppler_16[15:8]) * dot2_b) + 19'(dot2_c);
+  assign product1 = 24'(product1_a * product1_b) + 24'(product1_c);
+  assign product2 = 22'(product2_a * product2_b);
 
   // Select unit operands by phase
   always_comb begin
@@ -582,8 +596,9 @@ module dog_update_lane (
   assign st_wdata = out_cell;
 
   // Check cell spacing once a reset has been seen
-  // The guard is read only by the assertions, so synthesis removes it.
-  logic reset_seen;
+  // The guard starts at zero even from a random start state, because the first edges come before
+  // the reset reaches the lane. It is read only by the assertion, so synthesis removes it.
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
