@@ -3,8 +3,7 @@ module dog_quotient (
   input  logic               clk,
   input  logic signed [21:0] dividend,
   input  logic [15:0]        recip,
-  input  logic [4:0]         shift,
-  input  logic [3:0]         scale,
+  input  logic [5:0]         shift,
   output logic signed [23:0] quotient
 );
 
@@ -18,7 +17,7 @@ module dog_quotient (
     product_1 <= dividend[7:0] * recip;
     dividend_1 <= dividend[21:8];
     recip_1 <= recip;
-    shift_1 <= 6'd16 + 6'(shift) - 6'(scale);
+    shift_1 <= shift;
   end
 
   // add the middle byte and the rounding bit

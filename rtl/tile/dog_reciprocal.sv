@@ -2,6 +2,8 @@
 module dog_reciprocal (
   input  logic        clk,
   input  logic [16:0] operand,
+  output logic [15:0] recip_early,
+  output logic [4:0]  shift_early,
   output logic [15:0] recip,
   output logic [4:0]  shift
 );
@@ -124,9 +126,12 @@ module dog_reciprocal (
   end
 
   // apply the Newton step
+  assign recip_early = seed_6 + 16'(correction_6);
+  assign shift_early = shift_6;
+
   always_ff @(posedge clk) begin
-    recip <= seed_6 + 16'(correction_6);
-    shift <= shift_6;
+    recip <= recip_early;
+    shift <= shift_early;
   end
 
 endmodule

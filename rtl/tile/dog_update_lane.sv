@@ -162,8 +162,12 @@ module dog_update_lane (
     .out_data (tag_37)
   );
 
-  // Shared units, each selected by phase
+  // Shared units
+  // Every unit operand is a register loaded one cycle ahead of its phase, so no select logic sits
+  // in front of a multiplier. Where the source is itself loaded in that cycle, its input is used.
   logic [16:0]        reciprocal_operand;
+  logic [15:0]        reciprocal_early;
+  logic [4:0]         reciprocal_shift_early;
   logic [15:0]        reciprocal;
   logic [4:0]         reciprocal_shift;
   logic [7:0]         fuse_a;
@@ -171,6 +175,8 @@ module dog_update_lane (
   logic [8:0]         fuse_c;
   logic [7:0]         fuse_d;
   logic [16:0]        fuse_sum;
+  logic signed [7:0]  dot1_hx;
+  logic signed [7:0]  dot1_hy;
   logic signed [10:0] dot1_a;
   logic signed [10:0] dot1_b;
   logic signed [18:0] dot1_sum;
@@ -185,21 +191,20 @@ module dog_update_lane (
   logic signed [11:0] product2_a;
   logic signed [9:0]  product2_b;
   logic signed [21:0] product2;
-  logic signed [7:0]  hx;
-  logic signed [7:0]  hy;
 
   dog_reciprocal u_reciprocal (
-    .clk     (gclk),
-    .operand (reciprocal_operand),
-    .recip   (reciprocal),
-    .shift   (reciprocal_shift)
+    .clk         (gclk),
+    .operand     (reciprocal_operand),
+    .recip_early (reciprocal_early),
+    .shift_early (reciprocal_shift_early),
+    .recip       (reciprocal),
+    .shift       (reciprocal_shift)
   );
 
   // Shared quotient engines
   logic signed [2:0][21:0] quotient_dividend;
   logic [2:0][15:0]        quotient_recip;
-  logic [2:0][4:0]         quotient_shift;
-  logic [2:0][3:0]         quotient_scale;
+  logic [2:0][5:0]         quotient_shift;
   logic signed [23:0]      quotient [3];
 
   for (genvar engine = 0; engine < 3; engine++) begin : g_quotient
@@ -208,7 +213,6 @@ module dog_update_lane (
       .dividend (quotient_dividend[engine]),
       .recip    (quotient_recip[engine]),
       .shift    (quotient_shift[engine]),
-      .scale    (quotient_scale[engine]),
       .quotient (quotient[engine])
     );
   end
@@ -254,7 +258,6 @@ module dog_update_lane (
   logic [7:0]         zfc_2;
   logic               small_2;
   logic [16:0]        kc_3;
-  logic [16:0]        dn_4;
   logic               conflict_4;
   logic [16:0]        on_4;
   logic [28:0]        doppler_4;
@@ -266,10 +269,6 @@ module dog_update_lane (
   logic [16:0]        on_8;
   logic [16:0]        fn_8;
   logic [28:0]        doppler_8;
-  logic [15:0]        so_recip_9;
-  logic [4:0]         so_shift_9;
-  logic [16:0]        syy_9;
-  logic [16:0]        sxy_9;
   logic               small_10;
   logic [28:0]        doppler_12;
   logic signed [10:0] vx_13;
@@ -304,13 +303,10 @@ module dog_update_lane (
   logic signed [21:0] pxx_gain_27;
   logic signed [21:0] pyy_gain_28;
   logic signed [21:0] pxy_gain_28;
-  logic signed [9:0]  px_28;
   logic signed [9:0]  py_28;
   logic signed [11:0] e_28;
-  logic signed [21:0] vx_gain_29;
   logic [15:0]        s_recip_30;
   logic [4:0]         s_shift_30;
-  logic signed [21:0] vy_gain_30;
   logic signed [10:0] vx_33;
   logic signed [10:0] vy_33;
   logic [7:0]         pxx_31;
@@ -327,135 +323,141 @@ module dog_update_lane (
   logic signed [24:0] pxy_36;
   logic signed [7:0]  pxy_bounded;
 
-  // The first dot unit forms zp on phase 2 from the earlier copy of the direction.
-  assign hx = (phase == 2'd2) ? $signed(doppler_12[19:12]) : $signed(doppler_16[7:0]);
-  assign hy = (phase == 2'd2) ? $signed(doppler_12[27:20]) : $signed(doppler_16[15:8]);
-
   // Form products
+  assign dot2_c = (phase == 2'd2) ? 10'(low_18 >>> 8) : '0;
+  assign product1_c = (phase == 2'd2) ? 16'(e_squared_18 >>> 8) : '0;
   assign fuse_sum = 17'(fuse_a * fuse_b) + 17'(fuse_c * fuse_d);
-  assign dot1_sum = 19'(hx * dot1_a) + 19'(hy * dot1_b);
+  assign dot1_sum = 19'(dot1_hx * dot1_a) + 19'(dot1_hy * dot1_b);
   assign dot2_sum = 19'($signed(doppler_16[7:0]) * dot2_a) + 19'($signed(doppler_16[15:8]) * dot2_b) + 19'(dot2_c);
   assign product1 = 24'(product1_a * product1_b) + 24'(product1_c);
   assign product2 = 22'(product2_a * product2_b);
 
-  // Select unit operands by phase
-  always_comb begin
-    reciprocal_operand = {5'd0, s_20};
-    fuse_a = op_2;
-    fuse_b = {1'b0, zfc_2};
-    fuse_c = up_2;
-    fuse_d = zo_2;
-    dot1_a = vx_13;
-    dot1_b = vy_13;
-    dot2_a = 11'(pxy_16);
-    dot2_b = $signed({3'd0, pyy_15});
-    dot2_c = '0;
-    product1_a = 12'(px_24);
-    product1_b = py_24;
-    product1_c = '0;
-    product2_a = e_28;
-    product2_b = px_28;
-    quotient_dividend[0] = 22'(pxx_gain_27);
-    quotient_dividend[1] = 22'(pxx_gain_27);
-    quotient_dividend[2] = 22'(pyy_gain_28);
-    quotient_recip = {3{s_recip_30}};
-    quotient_shift = {3{s_shift_30}};
-    quotient_scale = '0;
+  // Find the next values of registers loaded this cycle
+  logic [16:0] so_next;
+  logic [16:0] dn_next;
+  logic [11:0] s_next;
 
+  assign so_next = bank_0 ? acc_rdata1[16:0] : acc_rdata0[16:0];
+  assign dn_next = (kc_3 > 17'd64512) ? 17'd65536 : 17'd65536 - kc_3;
+  assign s_next = 12'(clamp(32'(high_19 >>> 6) + 32'(cfg_r), 32'sd1, 32'sd4095));
+
+  // Load unit operands for the next phase
+  always_ff @(posedge gclk) begin
     case (phase)
+      2'd3: begin
+        reciprocal_operand <= dn_next;
+        fuse_a <= fp_2;
+        fuse_b <= 9'd256 - 9'(zo_2);
+        fuse_c <= up_2;
+        fuse_d <= zfc_2;
+        dot1_hx <= $signed(doppler_12[19:12]);
+        dot1_hy <= $signed(doppler_12[27:20]);
+        dot1_a <= $signed({3'd0, pxx_15});
+        dot1_b <= 11'(pxy_bounded);
+        dot2_a <= 11'(pxy_bounded);
+        dot2_b <= $signed({3'd0, pyy_15});
+        product1_a <= $signed({1'b0, s_next[10:0]});
+        product1_b <= $signed({2'd0, cfg_gate});
+        product2_a <= e_24;
+        product2_b <= px_24;
+        quotient_dividend[0] <= 22'($signed(moments_5[16:0]));
+        quotient_dividend[1] <= 22'($signed(moments_5[33:17]));
+        quotient_dividend[2] <= 22'(moments_5[50:34]);
+        quotient_recip <= {3{reciprocal_early}};
+        quotient_shift[0] <= 6'd6 + 6'(reciprocal_shift_early);
+        quotient_shift[1] <= 6'd6 + 6'(reciprocal_shift_early);
+        quotient_shift[2] <= 6'd8 + 6'(reciprocal_shift_early);
+      end
       2'd0: begin
-        reciprocal_operand = dn_4;
-        fuse_a = fp_2;
-        fuse_b = 9'd256 - 9'(zo_2);
-        fuse_c = up_2;
-        fuse_d = zfc_2;
-        dot1_a = $signed({3'd0, pxx_15});
-        dot1_b = 11'(pxy_16);
-        product1_a = $signed({1'b0, s_20[10:0]});
-        product1_b = $signed({2'd0, cfg_gate});
-        product2_a = e_28;
-        product2_b = px_28;
-        quotient_dividend[0] = 22'($signed(moments_5[16:0]));
-        quotient_dividend[1] = 22'($signed(moments_5[33:17]));
-        quotient_dividend[2] = 22'(moments_5[50:34]);
-        quotient_recip = {3{reciprocal}};
-        quotient_shift = {3{reciprocal_shift}};
-        quotient_scale = {4'd8, 4'd10, 4'd10};
+        reciprocal_operand <= (so_next[16:4] == 13'd0) ? 17'd16 : so_next;
+        fuse_a <= op_2;
+        fuse_b <= 9'd256 - 9'(zfc_2);
+        fuse_c <= up_2;
+        fuse_d <= zo_2;
+        dot1_hx <= $signed(doppler_16[7:0]);
+        dot1_hy <= $signed(doppler_16[15:8]);
+        dot1_a <= $signed({3'd0, dot1_sum[7:0]});
+        dot1_b <= $signed({3'd0, dot2_sum[7:0]});
+        dot2_a <= 11'($signed(phx_17[16:8]));
+        dot2_b <= 11'($signed(phy_17[16:8]));
+        product1_a <= e_16;
+        product1_b <= $signed({2'd0, e_16[7:0]});
+        product2_a <= e_28;
+        product2_b <= py_28;
+        quotient_dividend[0] <= 22'(moments_5[67:51]);
+        quotient_dividend[1] <= 22'($signed(moments_5[84:68]));
+        quotient_dividend[2] <= product2;
+        quotient_recip <= {reciprocal_early, reciprocal, reciprocal};
+        quotient_shift[0] <= 6'd8 + 6'(reciprocal_shift);
+        quotient_shift[1] <= 6'd8 + 6'(reciprocal_shift);
+        quotient_shift[2] <= 6'd16 + 6'(reciprocal_shift_early);
       end
       2'd1: begin
-        reciprocal_operand = (so_1[16:4] == 13'd0) ? 17'd16 : so_1;
-        dot1_a = $signed({3'd0, phx_17[7:0]});
-        dot1_b = $signed({3'd0, phy_17[7:0]});
-        product1_a = e_16;
-        product1_b = $signed({2'd0, e_16[7:0]});
-        product2_a = e_28;
-        product2_b = py_28;
-        quotient_dividend[0] = 22'(syy_9);
-        quotient_dividend[1] = 22'($signed(sxy_9));
-        quotient_dividend[2] = vx_gain_29;
-        quotient_recip = {reciprocal, so_recip_9, so_recip_9};
-        quotient_shift = {reciprocal_shift, so_shift_9, so_shift_9};
-        quotient_scale = {4'd0, 4'd8, 4'd8};
-      end
-      2'd2: begin
-        reciprocal_operand = {5'd0, s_20};
-        fuse_a = op_2;
-        fuse_b = {1'b0, zfc_2};
-        fuse_c = {1'b0, fp_2};
-        fuse_d = zo_2;
-        dot2_a = 11'($signed(phx_17[16:8]));
-        dot2_b = 11'($signed(phy_17[16:8]));
-        dot2_c = 10'(low_18 >>> 8);
-        product1_a = e_16;
-        product1_b = 10'($signed(e_16[11:8]));
-        product1_c = 16'(e_squared_18 >>> 8);
-        product2_a = 12'(px_24);
-        product2_b = px_24;
-        quotient_dividend[0] = vy_gain_30;
-        quotient_dividend[1] = 22'(pxx_gain_27);
-        quotient_dividend[2] = 22'(pyy_gain_28);
+        reciprocal_operand <= {5'd0, s_20};
+        fuse_a <= op_1;
+        fuse_b <= {1'b0, zfc_0};
+        fuse_c <= {1'b0, fp_1};
+        fuse_d <= zo_0;
+        dot1_hx <= $signed(doppler_12[19:12]);
+        dot1_hy <= $signed(doppler_12[27:20]);
+        dot1_a <= vx_13;
+        dot1_b <= vy_13;
+        dot2_a <= 11'($signed(phx_17[16:8]));
+        dot2_b <= 11'($signed(phy_17[16:8]));
+        product1_a <= e_16;
+        product1_b <= 10'($signed(e_16[11:8]));
+        product2_a <= 12'(px_24);
+        product2_b <= px_24;
+        quotient_dividend[0] <= product2;
+        quotient_dividend[1] <= 22'(pxx_gain_27);
+        quotient_dividend[2] <= 22'(pyy_gain_28);
+        quotient_recip <= {3{reciprocal}};
+        quotient_shift <= {3{6'd16 + 6'(reciprocal_shift)}};
       end
       default: begin
-        fuse_a = op_2;
-        fuse_b = 9'd256 - 9'(zfc_2);
-        fuse_c = up_2;
-        fuse_d = zo_2;
-        product1_a = 12'(px_24);
-        product1_b = py_24;
-        product2_a = 12'(py_24);
-        product2_b = py_24;
-        quotient_dividend[0] = 22'(on_8);
-        quotient_dividend[1] = 22'(fn_8);
-        quotient_dividend[2] = 22'(pxy_gain_28);
-        quotient_recip = {s_recip_30, reciprocal, reciprocal};
-        quotient_shift = {s_shift_30, reciprocal_shift, reciprocal_shift};
-        quotient_scale = {4'd0, 4'd8, 4'd8};
+        reciprocal_operand <= {5'd0, s_20};
+        fuse_a <= op_2;
+        fuse_b <= 9'd256 - 9'(zfc_2);
+        fuse_c <= up_2;
+        fuse_d <= zo_2;
+        dot1_hx <= $signed(doppler_16[7:0]);
+        dot1_hy <= $signed(doppler_16[15:8]);
+        dot1_a <= vx_13;
+        dot1_b <= vy_13;
+        dot2_a <= 11'($signed(phx_17[16:8]));
+        dot2_b <= 11'($signed(phy_17[16:8]));
+        product1_a <= 12'(px_24);
+        product1_b <= py_24;
+        product2_a <= 12'(py_24);
+        product2_b <= py_24;
+        quotient_dividend[0] <= 22'(on_8);
+        quotient_dividend[1] <= 22'(fn_8);
+        quotient_dividend[2] <= 22'(pxy_gain_28);
+        quotient_recip <= {s_recip_30, reciprocal_early, reciprocal_early};
+        quotient_shift[0] <= 6'd8 + 6'(reciprocal_shift_early);
+        quotient_shift[1] <= 6'd8 + 6'(reciprocal_shift_early);
+        quotient_shift[2] <= 6'd16 + 6'(s_shift_30);
       end
     endcase
   end
 
-  // Phase 0: entry, moments, fn, predicted mean, P h, gate variance, px e
+  // Phase 0: entry, moments, fn, predicted mean, P h, gate variance
   always_ff @(posedge gclk) begin
     if (phase == 2'd0) begin
       entry_1 <= bank_0 ? acc_rdata1[118:0] : acc_rdata0[118:0];
       moments_5 <= entry_1[118:34];
       on_5 <= conflict_4 ? {1'b0, op_2, 8'd0} : on_4;
       fn_5 <= fuse_sum;
-      so_recip_9 <= reciprocal;
-      so_shift_9 <= reciprocal_shift;
-      syy_9 <= moments_5[67:51];
-      sxy_9 <= moments_5[84:68];
       vx_13 <= small_10 ? '0 : 11'(clamp(32'(quotient[0]), -32'sd512, 32'sd512));
       vy_13 <= small_10 ? '0 : 11'(clamp(32'(quotient[1]), -32'sd512, 32'sd512));
       pxx_13 <= small_10 ? cfg_p_init : 8'(clamp(32'(quotient[2]), 32'sd0, 32'sd255));
       phx_17 <= 17'(dot1_sum);
       phy_17 <= 17'(dot2_sum);
       gate_variance_21 <= 24'(product1);
-      vx_gain_29 <= product2;
     end
   end
 
-  // Phase 1: fusion operands, fn, predicted variance and covariance, low h'Ph, e^2, vy gain
+  // Phase 1: fusion operands, fn, predicted variance and covariance, low h'Ph, e^2
   always_ff @(posedge gclk) begin
     if (phase == 2'd1) begin
       op_2 <= op_1;
@@ -474,7 +476,6 @@ module dog_update_lane (
       pass_22 <= zvalid_20 && {5'd0, e_squared_19} <= {gate_variance_21, 5'd0};
       s_recip_30 <= reciprocal;
       s_shift_30 <= reciprocal_shift;
-      vy_gain_30 <= product2;
       vx_34 <= 11'(clamp(32'(vx_33) + 32'(quotient[2]), -32'sd512, 32'sd512));
     end
   end
@@ -495,10 +496,9 @@ module dog_update_lane (
     end
   end
 
-  // Phase 3: dn, on, posterior masses, e, s, gated px and py, py^2, pxy, corrected pxy
+  // Phase 3: conflict, on, posterior masses, e, s, gated px and py, py^2, pxy, corrected pxy
   always_ff @(posedge gclk) begin
     if (phase == 2'd3) begin
-      dn_4 <= (kc_3 > 17'd64512) ? 17'd65536 : 17'd65536 - kc_3;
       conflict_4 <= kc_3 > 17'd64512;
       on_4 <= fuse_sum;
       doppler_4 <= meas_0[44:16];
@@ -521,7 +521,6 @@ module dog_update_lane (
       e_24 <= e_20;
       pyy_gain_28 <= product2;
       pxy_gain_28 <= 22'(product1);
-      px_28 <= px_24;
       py_28 <= py_24;
       e_28 <= e_24;
       pxx_36 <= 8'(clamp(32'(pxx_35), 32'sd2, 32'sd255));
