@@ -11,6 +11,7 @@
     "rtl/tile/dog_link_rx.sv",
     "rtl/tile/dog_link_tx.sv",
     "rtl/tile/dog_predict.sv",
+    "rtl/tile/dog_product_sum.sv",
     "rtl/tile/dog_quotient.sv",
     "rtl/tile/dog_reciprocal.sv",
     "rtl/tile/dog_tile.sv",

@@ -74,8 +74,23 @@ module dog_reciprocal (
   logic        low_top_3;
   logic [4:0]  shift_3;
 
+  logic [23:0] part;
+
+  dog_product_sum #(
+    .A_WIDTH  (16),
+    .B_WIDTH  (8),
+    .A_SIGNED (1'b0),
+    .B_SIGNED (1'b0),
+    .WIDTH    (24)
+  ) u_part (
+    .a      (seed_2),
+    .b      (low_2[7:0]),
+    .addend ('0),
+    .sum    (part)
+  );
+
   always_ff @(posedge clk) begin
-    part_3 <= low_2[7:0] * seed_2;
+    part_3 <= part;
     seed_3 <= seed_2;
     base_3 <= base_2;
     low_top_3 <= low_2[8];
@@ -104,23 +119,49 @@ module dog_reciprocal (
   logic [15:0]       seed_5;
   logic [4:0]        shift_5;
 
+  logic [23:0] step_low;
+
+  dog_product_sum #(
+    .A_WIDTH  (16),
+    .B_WIDTH  (8),
+    .A_SIGNED (1'b0),
+    .B_SIGNED (1'b0),
+    .WIDTH    (24)
+  ) u_step_low (
+    .a      (seed_4),
+    .b      (scaled_4[7:0]),
+    .addend ('0),
+    .sum    (step_low)
+  );
+
   always_ff @(posedge clk) begin
-    step_low_5 <= seed_4 * scaled_4[7:0];
+    step_low_5 <= step_low;
     scaled_high_5 <= scaled_4[15:8];
     seed_5 <= seed_4;
     shift_5 <= shift_4;
   end
 
   // add the high byte product, keep bits 22 and up
-  logic signed [32:0] step;
+  // The low eight bits of the low byte product cannot carry into the sum, so they are left out.
+  logic [24:0]        step;
   logic signed [10:0] correction_6;
   logic [15:0]        seed_6;
   logic [4:0]         shift_6;
 
-  assign step = 33'($signed({1'b0, seed_5}) * scaled_high_5) * 33'sd256 + $signed({9'd0, step_low_5});
+  dog_product_sum #(
+    .A_WIDTH  (16),
+    .B_WIDTH  (8),
+    .A_SIGNED (1'b0),
+    .WIDTH    (25)
+  ) u_step (
+    .a      (seed_5),
+    .b      (scaled_high_5),
+    .addend ({9'd0, step_low_5[23:8]}),
+    .sum    (step)
+  );
 
   always_ff @(posedge clk) begin
-    correction_6 <= 11'(step >>> 22);
+    correction_6 <= step[24:14];
     seed_6 <= seed_5;
     shift_6 <= shift_5;
   end

@@ -326,11 +326,65 @@ module dog_update_lane (
   // Form products
   assign dot2_c = (phase == 2'd2) ? 10'(low_18 >>> 8) : '0;
   assign product1_c = (phase == 2'd2) ? 16'(e_squared_18 >>> 8) : '0;
-  assign fuse_sum = 17'(fuse_a * fuse_b) + 17'(fuse_c * fuse_d);
-  assign dot1_sum = 19'(dot1_hx * dot1_a) + 19'(dot1_hy * dot1_b);
-  assign dot2_sum = 19'($signed(doppler_16[7:0]) * dot2_a) + 19'($signed(doppler_16[15:8]) * dot2_b) + 19'(dot2_c);
-  assign product1 = 24'(product1_a * product1_b) + 24'(product1_c);
-  assign product2 = 22'(product2_a * product2_b);
+  dog_product_sum #(
+    .A_WIDTH  (9),
+    .B_WIDTH  (8),
+    .A_SIGNED (1'b0),
+    .B_SIGNED (1'b0),
+    .TERMS    (2),
+    .WIDTH    (17)
+  ) u_fuse (
+    .a      ({fuse_c, fuse_b}),
+    .b      ({fuse_d, fuse_a}),
+    .addend ('0),
+    .sum    (fuse_sum)
+  );
+
+  dog_product_sum #(
+    .A_WIDTH (11),
+    .B_WIDTH (8),
+    .TERMS   (2),
+    .WIDTH   (19)
+  ) u_dot1 (
+    .a      ({dot1_b, dot1_a}),
+    .b      ({dot1_hy, dot1_hx}),
+    .addend ('0),
+    .sum    (dot1_sum)
+  );
+
+  dog_product_sum #(
+    .A_WIDTH (11),
+    .B_WIDTH (8),
+    .TERMS   (2),
+    .WIDTH   (19)
+  ) u_dot2 (
+    .a      ({dot2_b, dot2_a}),
+    .b      (doppler_16[15:0]),
+    .addend (19'(dot2_c)),
+    .sum    (dot2_sum)
+  );
+
+  dog_product_sum #(
+    .A_WIDTH (12),
+    .B_WIDTH (10),
+    .WIDTH   (24)
+  ) u_product1 (
+    .a      (product1_a),
+    .b      (product1_b),
+    .addend (24'(product1_c)),
+    .sum    (product1)
+  );
+
+  dog_product_sum #(
+    .A_WIDTH (12),
+    .B_WIDTH (10),
+    .WIDTH   (22)
+  ) u_product2 (
+    .a      (product2_a),
+    .b      (product2_b),
+    .addend ('0),
+    .sum    (product2)
+  );
 
   // Find the next values of registers loaded this cycle
   logic [16:0] so_next;
