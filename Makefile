@@ -1,0 +1,55 @@
+# Dynamic occupancy grid filter
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+OPENROAD ?= openroad
+
+TILE_CFG = signoff/dog_tile.toml
+TOP_CFG = signoff/dog_filter.toml
+RUNS = build/signoff_runs
+
+.PHONY: help cases model-check lock function early floorplan-check ci
+
+help:
+	@echo "make cases            regenerate tests/cases from the reference model"
+	@echo "make model-check      reference model self-checks"
+	@echo "make model            Murphi models of the link and bank unit (outside CI)"
+	@echo "make function         sign-off lock, design, bench and mutants"
+	@echo "make tile-place       tile flow through placement"
+	@echo "make tile-grt         tile global route"
+	@echo "make top-place        top flow through placement"
+	@echo "make early            early sign-off of both levels"
+	@echo "make ci               what CI runs"
+
+include flow/flow.mk
+include murphi/model.mk
+
+# Reference model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-check:
+	$(PYTHON) model/test_model.py
+
+# Sign-off function checks
+lock:
+	$(SIGNOFF) lock
+
+function: lock
+	$(SIGNOFF) run $(TILE_CFG) --only lock,design -j $(SIGNOFF_CORES) --out $(RUNS)/tile_design
+	$(SIGNOFF) run $(TOP_CFG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(RUNS)/top_function
+
+# Floorplan and scan targets of the placed tile
+floorplan-check: tile-place
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --level tile \
+		--odb $(TILE_RESULTS)/3_place.odb --config flow/dog_tile/config.mk
+
+# Early sign-off: the tile on its placed database, the top on its netlist
+early: tile-place top-synth
+	$(SIGNOFF) run $(TILE_CFG) --early $(TILE_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out $(RUNS)/tile_early
+	$(SIGNOFF) run $(TOP_CFG) --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(RUNS)/top_early
+
+ci: model-check function floorplan-check early
+	@echo "ci: done"

@@ -1,0 +1,56 @@
+# Filter top-level flow settings
+
+export DESIGN_NAME = dog_filter
+export DESIGN_NICKNAME = dog_filter
+export PLATFORM = asap7
+
+# Synthesis
+# The tiles come in as their abstract and Liberty views, so the tile RTL is
+# left out here and dog_tile stays a black box.
+TILE_VIEWS = build/dog_tile/results/asap7/dog_tile/base
+export VERILOG_FILES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/dog_filter.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# Tile views
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/dog_tile.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/dog_tile_slow.lib
+
+# Timing corners for repair
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/dog_tile_slow.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/dog_tile_fast.lib
+export LAYER_PARASITICS_FILE = flow/common/wire_rc.tcl
+export DOG_SDC = $(SDC_FILE)
+
+# Floorplan
+-include build/dog_filter/floorplan.mk
+export TOP_FLOORPLAN = build/dog_filter/floorplan.tcl
+export FOOTPRINT_TCL = flow/dog_filter/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/dog_filter/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = flow/dog_filter/pdn.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/common/sram_clock_detach.tcl
+export POST_CTS_TCL = flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+# Signals and the clock tree use M1 to M7, M8 and M9 carry only power.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

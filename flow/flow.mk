@@ -1,0 +1,100 @@
+# Physical flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+FLOW_CORES ?= 4
+
+# Cells kept out of the netlist
+# The platform's list is repeated here because it overwrites one from the
+# design's config. DFFHQx4 has no scan twin, so plain flops map to DFFHQN,
+# which the scan swap replaces by SDFH. Synthesis maps to LVT alone, so SLVT
+# enters only through timing repair and stays a minority.
+PLATFORM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+FLOW_DONT_USE = $(PLATFORM_DONT_USE) DFFHQx4_ASAP7*
+SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES)
+STAGE = $(PYTHON) flow/stage.py
+
+# Later stages call the flow's do- targets, which skip its date checks. The
+# stamps below decide what is stale, and a date check on the RTL would
+# otherwise resynthesize inside a later stage with that stage's cell list.
+
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=flow/dog_tile/config.mk WORK_HOME=build/dog_tile
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/dog_filter/config.mk WORK_HOME=build/dog_filter
+
+TILE_RESULTS = build/dog_tile/results/asap7/dog_tile/base
+TILE_REPORTS = build/dog_tile/reports/asap7/dog_tile/base
+TOP_RESULTS = build/dog_filter/results/asap7/dog_filter/base
+TOP_REPORTS = build/dog_filter/reports/asap7/dog_filter/base
+
+COMMON_HOOKS = $(sort $(wildcard flow/common/*.tcl))
+
+# Tile inputs by stage
+TILE_SYNTH_INPUTS = $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv)) \
+	constraints/dog_tile.sdc flow/dog_tile/config.mk $(COMMON_HOOKS)
+TILE_PLACE_INPUTS = build/dog_tile/synth.stamp $(sort $(wildcard flow/dog_tile/*.tcl)) \
+	flow/tile_floorplan.py $(TILE_SYNTH_INPUTS)
+TILE_GRT_INPUTS = build/dog_tile/place.stamp $(TILE_PLACE_INPUTS)
+TILE_VIEW_INPUTS = build/dog_tile/place.stamp $(TILE_PLACE_INPUTS)
+
+# Top inputs by stage
+TOP_SYNTH_INPUTS = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) build/dog_tile/views.stamp \
+	constraints/dog_filter.sdc flow/dog_filter/config.mk $(COMMON_HOOKS)
+TOP_PLACE_INPUTS = build/dog_filter/synth.stamp $(sort $(wildcard flow/dog_filter/*.tcl)) \
+	flow/top_floorplan.py $(TOP_SYNTH_INPUTS)
+
+.PHONY: tile-synth tile-place tile-grt tile-views top-synth top-place
+
+tile-synth:
+	@$(STAGE) build/dog_tile/synth.stamp --inputs $(TILE_SYNTH_INPUTS) \
+		--run "$(TILE_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth" \
+		--run "$(TILE_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth"
+
+tile-place: tile-synth
+	@$(STAGE) build/dog_tile/place.stamp --inputs $(TILE_PLACE_INPUTS) \
+		--run "$(PYTHON) flow/tile_floorplan.py --synth-stat $(TILE_REPORTS)/synth_stat.txt --netlist $(TILE_RESULTS)/1_2_yosys.v --out build/dog_tile" \
+		--run "$(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_floorplan clean_place" \
+		--run "$(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan do-place"
+
+tile-grt: tile-place
+	@$(STAGE) build/dog_tile/grt.stamp --inputs $(TILE_GRT_INPUTS) \
+		--run "$(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_cts clean_route" \
+		--run "$(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts do-grt"
+
+# Each corner's Liberty view is written in a session of its own, because with
+# several corners loaded every view gets the slow clock-to-output. Each view
+# gets a library name of its own, so that the top can load two corners.
+TILE_ABSTRACT = $(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ABSTRACT_SOURCE=3_place CORNERS=
+TILE_VIEW = sed '1s/^library (dog_tile)/library (dog_tile_$(1))/' $(TILE_RESULTS)/dog_tile_typ.lib > $(TILE_RESULTS)/dog_tile_$(1).lib
+
+tile-views: tile-place
+	@$(STAGE) build/dog_tile/views.stamp --inputs $(TILE_VIEW_INPUTS) \
+		--run "$(TILE_ABSTRACT) CORNER=WC do-generate_abstract" \
+		--run "$(call TILE_VIEW,slow)" \
+		--run "$(TILE_ABSTRACT) CORNER=BC do-generate_abstract" \
+		--run "$(call TILE_VIEW,fast)" \
+		--run "$(TILE_ABSTRACT) CORNER=TC do-generate_abstract" \
+		--run "$(call TILE_VIEW,typical)"
+
+top-synth: tile-views
+	@$(STAGE) build/dog_filter/synth.stamp --inputs $(TOP_SYNTH_INPUTS) \
+		--run "$(TOP_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth" \
+		--run "$(TOP_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth"
+
+top-place: top-synth
+	@$(STAGE) build/dog_filter/place.stamp --inputs $(TOP_PLACE_INPUTS) \
+		--run "$(PYTHON) flow/top_floorplan.py --tile-lef $(TILE_RESULTS)/dog_tile.lef --netlist $(TOP_RESULTS)/1_2_yosys.v --out build/dog_filter" \
+		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_floorplan clean_place" \
+		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan do-place"
+
+# Floorplan and scan checks on the placed databases
+.PHONY: tile-check top-check
+
+tile-check: tile-place
+	openroad -python -exit scripts/check_floorplan.py --level tile \
+		--odb $(TILE_RESULTS)/3_place.odb --config flow/dog_tile/config.mk
+
+top-check: top-place
+	openroad -python -exit scripts/check_floorplan.py --level top \
+		--odb $(TOP_RESULTS)/3_place.odb --config flow/dog_filter/config.mk
