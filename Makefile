@@ -43,6 +43,7 @@ function: lock
 
 # Floorplan and scan targets of the placed tile
 floorplan-check: tile-place
+	CHECK_ODB=$(TILE_RESULTS)/3_place.odb $(OPENROAD) -exit -no_splash -threads 4 flow/common/check_placed.tcl
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --level tile \
 		--odb $(TILE_RESULTS)/3_place.odb --config flow/dog_tile/config.mk
 

@@ -30,8 +30,9 @@ specification.
    * - Tile partition and its sign-off configuration
      - ``dog_tile``, instances ``u_tile_R_C``
    * - Tile count
-     - parameter ``N_TILES`` of ``dog_filter``, 8 (6 allowed), in two
-       columns of ``N_TILES / 2`` rows
+     - parameter ``N_TILES`` of ``dog_filter``, 6 or 8, in two columns of
+       ``N_TILES / 2`` rows; set to 6 by the first synthesis (section
+       `Size`_)
    * - Clock
      - ``clk``
    * - Reset
@@ -956,9 +957,33 @@ Size
      - 222,000
      - 64
 
-The measured cell counts follow the first synthesis. ``N_TILES`` is then set
-to 6 or 8, whichever brings the total nearer 222,000, and the grid rows and
-frame time follow from it.
+The first synthesis of the tile mapped to 164,155 cells, because each update
+half-lane was then a full pipeline. After the half-lanes were time-shared over
+their four-cycle slot the counts are as follows (``make tile-synth`` and
+``make top-synth``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Cells (synthesis)
+     - Cell area (um2)
+   * - Tile
+     - 93,292
+     - 20,276
+   * - Top, its own logic at N_TILES = 6
+     - 25,355
+     - --
+   * - Whole design, N_TILES = 6
+     - about 585,000
+     - --
+
+Both tile counts are far above the estimate, and six tiles bring the total
+nearer 222,000 than eight, so ``N_TILES`` is 6. The grid then has 96 rows and
+64 columns, the update takes 3,072 beats and the workload's frame takes 5,664
+cycles. The tile is still above the 78,000 cells that the sign-off size check
+allows for its planned 52,000, and that miss is open.
 
 Verification and sign-off
 =========================

@@ -42,6 +42,7 @@ export REMOVE_ABC_BUFFERS = 1
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
