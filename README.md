@@ -31,12 +31,12 @@ come from a placement on the tile abstract of commit 9eb6bc7.
 | Frame within 8,000 cycles | 5,664 (workload), 6,272 (converging motion at the clamp) | bench, `signoff run --only bench` |
 | Bench, bit exact against the model | 11 of 11 runs pass | `signoff run --only bench` |
 | Mutants: 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (6 survivors listed) | `signoff run --only mutants` |
-| Tile cells (planned 52,000, at most 1.5 times) | 93,292 after synthesis: **not met** | runs/first_synthesis.rst |
+| Tile cells (planned 52,000, at most 1.5 times) | 86,154 logic cells (93,284 in all) after synthesis: **not met** | `signoff run --only size` |
 | Top cells (planned 28,000) | 25,355 of its own, plus 6 tiles | top synthesis |
 | Tile utilization 53% | 54.0% placed (52.93% planned), core 202.6 x 203.0 um | `make floorplan-check` |
 | Tile outline roughly square | 206.928 x 207.360 um (floats with synthesis until RTL freeze) | tile floorplan |
 | Top outline | 502.956 x 671.760 um (two columns of three tiles) | top floorplan |
-| SLVT at most 35% of cells | not measured yet | open |
+| SLVT at most 35% of cells | 0.00% (1 of 101,051 placed tile cells); the top not counted yet | `scripts/vt_mix.py` on the placed tile |
 | Hold buffers under 10% of cell area | not measured yet (no clock tree) | open |
 | Insertion at most 595 ps, skew 100 ps, taps within 10 ps | not built yet | open |
 | Static IR drop 3% (1% tile, 2% top) | not run yet | open |
@@ -71,7 +71,7 @@ installs what it uses and calls `make ci`.
 
 - Tile timing at placement misses by 218 ps (worst paths in the update lane's
   reciprocal and product units); the bar for this stage is -45 ps.
-- The tile is 93,292 cells against the 78,000 that the size check allows.
+- The tile is 86,154 logic cells against the 78,000 that the size check allows.
 - Six mutants survive and need better tests (runs/mutants.rst).
 - Clock trees, the H-tree, routing, GDS, views, flat timing and the project's
   own scripts for scan, four-state simulation, Vt mix, hold buffers and IR
