@@ -224,6 +224,26 @@ def check_tile_pins(block, checker, columns):
                    f"clk at ({clock[0]:.2f}, {centre_y:.2f}), region E spans x {region_east[0]:.2f} to {region_east[1]:.2f}")
 
 
+def buffered_loads(net):
+    """SI pins and port names that a net reaches, through repair buffers."""
+    scan_loads, ports = [], set()
+    pending, visited = [net], set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getName() in visited:
+            continue
+        visited.add(current.getName())
+        ports.update(bterm.getName() for bterm in current.getBTerms())
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            if iterm.getMTerm().getName() == "SI":
+                scan_loads.append(iterm)
+            elif iterm.getInst().getMaster().getName().startswith("BUF"):
+                pending.append(iterm.getInst().findITerm("Y").getNet())
+    return scan_loads, ports
+
+
 def trace_chains(block, checker, indices):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     plain = [inst.getName() for inst in block.getInsts()
@@ -248,9 +268,7 @@ def trace_chains(block, checker, indices):
         length = 0
         ended = False
         while net is not None and length <= len(flops):
-            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-            scan_loads = [iterm for iterm in loads if iterm.getMTerm().getName() == "SI"]
-            buffers = [iterm for iterm in loads if iterm.getInst().getMaster().getName().startswith("BUF")]
+            scan_loads, ports = buffered_loads(net)
             if len(scan_loads) == 1:
                 inst = scan_loads[0].getInst()
                 if inst.getName() in seen:
@@ -258,12 +276,8 @@ def trace_chains(block, checker, indices):
                 seen.add(inst.getName())
                 length += 1
                 net = inst.findITerm("QN").getNet()
-            elif not scan_loads and any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms()):
-                ended = True
-                break
-            elif len(buffers) == 1 and not scan_loads:
-                net = buffers[0].getInst().findITerm("Y").getNet()
             else:
+                ended = not scan_loads and f"scan_out[{index}]" in ports
                 break
         checker.report(f"scan:chain/{index}", ended and length > 0,
                        f"scan_in[{index}] reaches {'scan_out' if ended else 'a dead end'} through {length} flops")
