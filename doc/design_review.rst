@@ -182,3 +182,25 @@ in which its fix is checked, and the table records no results.
        0's velocity field, a code that no posterior cell holds.
      - Every bench run checks the header, and the resets run checks the
        first header after a reset
+   * - 14
+     - With two or more link credits, a tile's cross receive queue can hold
+       a diagonal fragment ahead of the incoming cross end marker. If the
+       tile sends its north marker once that cross marker has arrived, the
+       relayed fragment reaches the north neighbour after the marker, and
+       the neighbour may report done without it.
+     - serious
+     - A vertical end marker waits until the cross end marker has left the
+       head of the cross receive queue, so every relayed fragment is ahead
+       of it. Found by the link model at two credits.
+     - Link model at one and two credits; the diagonal relay case, whose
+       second frame carries one relayed fragment through an otherwise idle
+       array
+   * - 15
+     - Total conflict, with the plan's threshold of a conflict of exactly
+       one, can never occur, because full masses are not representable
+       (the conflict reaches at most 255 x 255 / 65536). The guard would be
+       dead logic.
+     - minor
+     - A conflict above 63/64 (a normaliser below 1,024) keeps the
+       prediction.
+     - Saturation corners, which reach the largest conflict
