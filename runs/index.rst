@@ -52,6 +52,17 @@ the stage does not give yet.
      - --
      - 22,232
      - tile_placement.rst
+   * - Two-row products, tree and global route
+     - e9f58fa
+     - tile
+     - global route
+     - -287.4 (after the tree)
+     - -187.1
+     - --
+     - 0
+     - --
+     - --
+     - tile_placement.rst
    * - Top on the placed tile abstract
      - 9eb6bc7
      - top

@@ -69,6 +69,29 @@ south-edge pins. The lane groups are the shared product units and the
 reciprocal's Newton step, which still hold a product and a long carry in one
 cycle.
 
+Clock tree and global route
+---------------------------
+
+The same netlist was taken through the clock tree and one global route
+(``make tile-grt``), to read the congestion at the channel mouths on a real
+netlist. The global route ends with no overflow on any layer:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              880052        324672           36.89%             0 /  0 /  0
+   M3             1176562        516828           43.93%             0 /  0 /  0
+   M4              909559        203994           22.43%             0 /  0 /  0
+   M5              862268        201617           23.38%             0 /  0 /  0
+   Total          3828441       1247111           32.57%             0 /  0 /  0
+
+The router's intermediate reports, before its extra iterations, listed
+10,008 congested edges at the fifth iteration and 2,726 at the tenth. Where
+they lie against the channel mouths was not read this time. After the tree
+the flow's timing reads a worst slack of -287.4 ps (TNS -187.1 ns), and
+timing repair at global route was still at -266.8 ps when this record was
+written.
+
 Next
 ----
 

@@ -40,7 +40,8 @@ come from a placement on the tile abstract of commit 9eb6bc7.
 | Hold buffers under 10% of cell area | not measured yet (no clock tree) | open |
 | Insertion at most 595 ps, skew 100 ps, taps within 10 ps | not built yet | open |
 | Static IR drop 3% (1% tile, 2% top) | not run yet | open |
-| DRC, LVS, routing, antennas | not run yet | open |
+| Tile global route on a real netlist | 0 overflow on M2 to M5 (usage 32.6%) | runs/tile_placement.rst |
+| DRC, LVS, detailed routing, antennas | not run yet | open |
 
 ## Using the repository
 
