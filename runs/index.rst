@@ -29,7 +29,7 @@ the stage does not give yet.
      - --
      - --
      - 29,181 (synthesis)
-     - first_synthesis.rst
+     - First synthesis
    * - Time-shared lanes
      - 9eb6bc7
      - tile
@@ -40,7 +40,7 @@ the stage does not give yet.
      - --
      - --
      - 22,483
-     - tile_placement.rst
+     - Tile placement
    * - Two-row products
      - e9f58fa
      - tile
@@ -51,7 +51,7 @@ the stage does not give yet.
      - --
      - --
      - 22,232
-     - tile_placement.rst
+     - Tile placement
    * - Two-row products, tree and global route
      - e9f58fa
      - tile
@@ -62,7 +62,7 @@ the stage does not give yet.
      - 0
      - --
      - --
-     - tile_placement.rst
+     - Tile placement
    * - Top on the placed tile abstract
      - 9eb6bc7
      - top
@@ -75,5 +75,5 @@ the stage does not give yet.
      - 263,345 (tiles included)
      - --
 
-Other records: lane_area_timing.rst (the update lane's rework, unplaced
-estimates), mutants.rst (survivors of the first mutant run).
+Other records: Update lane: area and timing rework (unplaced
+estimates) and Mutants at the first passing bench (the survivors).

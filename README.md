@@ -27,7 +27,7 @@ come from a placement on the tile abstract of commit 9eb6bc7.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | tile placed WNS -218 ps, TNS -76.8 ns: **not met**; top placed WNS 0 ps against the tile's placed abstract | runs/tile_placement.rst |
+| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | tile placed WNS -218 ps, TNS -76.8 ns: **not met**; top placed WNS 0 ps against the tile's placed abstract | run record Tile placement timing |
 | Frame within 8,000 cycles | 5,664 (workload), 6,272 (converging motion at the clamp) | bench, `signoff run --only bench` |
 | Bench, bit exact against the model | 11 of 11 runs pass | `signoff run --only bench` |
 | Mutants: 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (6 survivors listed) | `signoff run --only mutants` |
@@ -40,7 +40,7 @@ come from a placement on the tile abstract of commit 9eb6bc7.
 | Hold buffers under 10% of cell area | not measured yet (no clock tree) | open |
 | Insertion at most 595 ps, skew 100 ps, taps within 10 ps | not built yet | open |
 | Static IR drop 3% (1% tile, 2% top) | not run yet | open |
-| Tile global route on a real netlist | 0 overflow on M2 to M5 (usage 32.6%) | runs/tile_placement.rst |
+| Tile global route on a real netlist | 0 overflow on M2 to M5 (usage 32.6%) | run record Tile placement timing |
 | DRC, LVS, detailed routing, antennas | not run yet | open |
 
 ## Using the repository
@@ -62,18 +62,19 @@ installs what it uses and calls `make ci`.
 
 ## Documents
 
-- doc/specification.rst: the design, its sizes and margins, floorplan and clocking
-- doc/interface.rst: ports, beat formats and the outcome wherever requests meet
-- doc/design_review.rst: review findings with their fixes and tests
-- doc/models.rst: the Murphi models
-- runs/: the run table and a record of each run that decided something
+The documents are in doc/ and the run records in runs/, all in
+reStructuredText: the specification (the design, its sizes and margins,
+floorplan and clocking), the interface specification (ports, beat formats and
+the outcome wherever requests meet), the design review table, the Murphi
+models, and the table of runs with a record of each run that decided
+something.
 
 ## Open items
 
 - Tile timing at placement misses by 218 ps (worst paths in the update lane's
   reciprocal and product units); the bar for this stage is -45 ps.
 - The tile is 86,154 logic cells against the 78,000 that the size check allows.
-- Six mutants survive and need better tests (runs/mutants.rst).
+- Six mutants survive and need better tests (run record Mutants at the first passing bench).
 - Clock trees, the H-tree, routing, GDS, views, flat timing and the project's
   own scripts for scan, four-state simulation, Vt mix, hold buffers and IR
   drop are not built yet.
