@@ -56,8 +56,8 @@ the stage does not give yet.
      - e9f58fa
      - tile
      - global route
-     - -287.4 (after the tree)
-     - -187.1
+     - -60.5 (after the tree and its repair)
+     - --
      - --
      - 0
      - --

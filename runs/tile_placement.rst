@@ -85,12 +85,17 @@ netlist. The global route ends with no overflow on any layer:
    M5              862268        201617           23.38%             0 /  0 /  0
    Total          3828441       1247111           32.57%             0 /  0 /  0
 
-The router's intermediate reports, before its extra iterations, listed
-10,008 congested edges at the fifth iteration and 2,726 at the tenth. Where
-they lie against the channel mouths was not read this time. After the tree
-the flow's timing reads a worst slack of -287.4 ps (TNS -187.1 ns), and
-timing repair at global route was still at -266.8 ps when this record was
-written.
+The router needed ten extra iterations to reach that. At its fifth
+iteration six overflows sat at the channel mouths and the rest over the
+macro columns; at the tenth none were left at the mouths.
+
+The tree step's own report reads -287.4 ps (TNS -187.1 ns), but that figure
+comes from before the post-tree repair, because the flow skips the stock
+repair and runs its own after re-reading the constraints. After that repair
+the worst setup slack read -60.5 ps, with 12,775 hold buffers (931 um2,
+about 4% of the cell area) and 4.8% SLVT cells. Timing repair at global
+route then read -337 ps at the prediction pipeline's read valid and was
+stopped at -267 ps, so that stage has no result yet.
 
 Next
 ----
