@@ -76,8 +76,10 @@ def main():
         print(f"hold_buffers: {count} x {name}")
 
     # Compare with the flow's own count
-    # A hold buffer that a later step removed or resized into another name
-    # makes the two differ, and then the name rule no longer holds.
+    # RSZ-0032 counts only the buffers of a repair's last pass (74 on a tile
+    # clock-tree database that holds 12,343 named hold buffers), so the logs
+    # give a lower bound. Fewer named buffers than logged means that the name
+    # rule misses some.
     logged = None
     for path in args.log:
         count = logged_count(path)
@@ -86,9 +88,9 @@ def main():
     if args.log:
         if logged is None:
             sys.exit(f"hold_buffers: FAIL no RSZ-0032 line in {' '.join(args.log)}")
-        print(f"hold_buffers: the flow logs report {logged} inserted, the database holds {hold_count}")
-        if logged != hold_count:
-            sys.exit("hold_buffers: FAIL the named hold buffers do not match the logged count")
+        print(f"hold_buffers: the flow logs report at least {logged} inserted, the database holds {hold_count}")
+        if hold_count < logged:
+            sys.exit("hold_buffers: FAIL fewer named hold buffers than the flow logs report")
 
     share = 100.0 * hold_area / cell_area
     verdict = "PASS" if share < args.limit else "FAIL"
