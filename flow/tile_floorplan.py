@@ -131,8 +131,14 @@ def main():
     x_middle = CORE_MARGIN + snap_down(macro_width + region, SITE_WIDTH)
     x_inner = CORE_MARGIN + snap_down(x_middle - CORE_MARGIN + 2 * macro_width + region, SITE_WIDTH)
     strip_x = x_inner + macro_width
-    state_y = CORE_MARGIN + snap_down((core_height - column_height) / 2, MACRO_GRID_Y)
-    accumulator_y = state_y + STATE_SIZE[1]
+    # Open the columns between their two macros
+    # The channels keep their minimum, and the rest of the height goes to a
+    # gap between the state and the accumulator macro, through which M2 and
+    # M4 cross the columns at mid-height instead of detouring round their ends.
+    state_y = CORE_MARGIN + snap_up(MIN_CHANNEL + 2 * MACRO_ROW_HALO, MACRO_GRID_Y)
+    accumulator_y = CORE_MARGIN + snap_down(core_height - MIN_CHANNEL - 2 * MACRO_ROW_HALO
+                                            - ACCUMULATOR_SIZE[1], MACRO_GRID_Y)
+    gap = accumulator_y - state_y - STATE_SIZE[1]
     channel = state_y - CORE_MARGIN
 
     # Bank classes: bank index is 2 * row parity + column parity
@@ -202,7 +208,8 @@ def main():
           f"macros {macro_area:.0f} um2")
     print(f"tile floorplan: core {core_width:.2f} x {core_height:.2f} um, "
           f"die {die_width:.2f} x {die_height:.2f} um, utilization {100 * utilization:.1f}%")
-    print(f"tile floorplan: regions {region:.2f} um wide, channels {channel:.2f} um")
+    print(f"tile floorplan: regions {region:.2f} um wide, channels {channel:.2f} um, "
+          f"column gap {gap:.2f} um")
     return 0
 
 

@@ -8,6 +8,7 @@ import odb
 
 UTILIZATION_BAND = (48.0, 58.0)
 MIN_CHANNEL = 20.0
+MIN_COLUMN_GAP = 20.0
 CROSS_CLEARANCE = 25.0
 M4_PITCH = 0.048
 TILE_CHAINS = 4
@@ -133,6 +134,9 @@ def check_tile_macros(block, checker):
         state, accumulator = column["state"], column["accumulator"]
         stacked = abs(state[0] - accumulator[0]) < 1e-3 and accumulator[1] >= state[3] - 1e-3
         checker.report(f"macros:stack/{bank}", stacked, "accumulator over state in one column")
+        gap = accumulator[1] - state[3]
+        checker.report(f"macros:column_gap/{bank}", gap >= MIN_COLUMN_GAP,
+                       f"{gap:.2f} um between state and accumulator, at least {MIN_COLUMN_GAP:.0f} um")
     lefts = {bank: column["state"][0] for bank, column in columns.items()}
     order = sorted(lefts, key=lefts.get)
     checker.report("macros:order", order == [0, 2, 1, 3],
