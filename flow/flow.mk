@@ -31,14 +31,18 @@ TOP_REPORTS = build/dog_filter/reports/asap7/dog_filter/base
 COMMON_HOOKS = $(sort $(wildcard flow/common/*.tcl))
 
 # Tile inputs by stage
+# Each stage lists the hooks that it runs, so that a change to a later hook
+# reruns only the stages from its own on.
 TILE_SYNTH_INPUTS = $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv)) \
-	constraints/dog_tile.sdc flow/dog_tile/config.mk $(COMMON_HOOKS)
+	constraints/dog_tile.sdc flow/dog_tile/config.mk
 TILE_PLACE_INPUTS = build/dog_tile/synth.stamp $(sort $(wildcard flow/dog_tile/*.tcl)) \
-	flow/tile_floorplan.py $(TILE_SYNTH_INPUTS)
-TILE_CTS_INPUTS = build/dog_tile/place.stamp $(TILE_PLACE_INPUTS)
-TILE_GRT_INPUTS = build/dog_tile/cts.stamp $(TILE_PLACE_INPUTS)
-TILE_ROUTE_INPUTS = build/dog_tile/grt.stamp $(TILE_PLACE_INPUTS)
-TILE_FINAL_INPUTS = build/dog_tile/route.stamp $(TILE_PLACE_INPUTS)
+	flow/tile_floorplan.py flow/common/wire_rc.tcl flow/common/scan_swap.tcl \
+	flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl $(TILE_SYNTH_INPUTS)
+TILE_CTS_INPUTS = build/dog_tile/place.stamp flow/common/sram_clock_detach.tcl \
+	flow/common/post_cts.tcl $(TILE_PLACE_INPUTS)
+TILE_GRT_INPUTS = build/dog_tile/cts.stamp flow/common/post_grt.tcl $(TILE_CTS_INPUTS)
+TILE_ROUTE_INPUTS = build/dog_tile/grt.stamp $(TILE_GRT_INPUTS)
+TILE_FINAL_INPUTS = build/dog_tile/route.stamp $(TILE_ROUTE_INPUTS)
 # The views come from the routed tile. CI takes them from the placed tile
 # (TILE_VIEW_SOURCE=3_place), and early top work from the tile's clock tree
 # (4_cts), since the placed tile has no tree behind its clock pin.
