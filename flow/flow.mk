@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 FLOW_CORES ?= 4
+ROUTE_CORES ?= 8
 
 # Cells kept out of the netlist
 # The platform's list is repeated here because it overwrites one from the
@@ -79,9 +80,10 @@ tile-grt: tile-cts
 		--run "$(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_route" \
 		--run "$(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-grt"
 
+# Detailed routing takes most of the tile's run time, so it gets more threads.
 tile-route: tile-grt
 	@$(STAGE) build/dog_tile/route.stamp --inputs $(TILE_ROUTE_INPUTS) \
-		--run "$(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+		--run "$(TILE_ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 tile-final: tile-route
 	@$(STAGE) build/dog_tile/final.stamp --inputs $(TILE_FINAL_INPUTS) \

@@ -74,8 +74,9 @@ model` also needs the Debian package `rumur`.
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-taps` | the top flow by stage and the tap report |
 | `make scan-check`, `four-state-check`, `metrics` | scan shift through every chain, the four-state reset simulation, and utilization, hold-buffer, Vt, clock, IR and flat timing scripts |
 
-Keep `FLOW_CORES` the same for every stage of a build: it is part of each
-stage's command, so a change reruns the tile from synthesis.
+Keep `FLOW_CORES` (4) and `ROUTE_CORES` (8, the tile's detailed route) the same
+for every build. They are part of each stage's command, so a change reruns
+the stages that use them.
 
 `build/` holds every result and is not committed. CI runs `.ci/run`, which
 installs what it uses and calls `make ci`.
