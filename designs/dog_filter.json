@@ -50,13 +50,11 @@
     "plusargs": [
       "+test=smoke +verilator+rand+reset+2 +verilator+seed+27",
       "+test=diagonal +verilator+rand+reset+2 +verilator+seed+34",
-      "+test=config +verilator+rand+reset+2 +verilator+seed+37",
       "+test=short_malformed",
       "+test=converging +verilator+rand+reset+2 +verilator+seed+42",
       "+test=saturation +verilator+rand+reset+2 +verilator+seed+50",
-      "+test=stalls +case=short_malformed +seed=2 +verilator+rand+reset+2 +verilator+seed+55",
-      "+test=reset +reset_plan=1 +frames=1 +verilator+rand+reset+2 +verilator+seed+59",
-      "+test=reset +reset_plan=2 +case=config +frames=1 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=stalls +seed=2 +verilator+rand+reset+2 +verilator+seed+55",
+      "+test=reset +frames=1 +verilator+rand+reset+2 +verilator+seed+59",
       "+test=workload +verilator+rand+reset+0"
     ]
   },

@@ -112,8 +112,9 @@ in which its fix is checked, and the table records no results.
      - As in row 6, an empty queue passes the fragment straight through. The
        read-phase wait is counted as contention rather than met from a spare
        cycle.
-     - Diagonal relay, with a cross fragment that arrives in a write cycle of
-       a fully loaded bank
+     - Diagonal relay, with a cross fragment in each direction that arrives
+       in a write cycle of a fully loaded bank. The ports do not show that
+       cycle, and the tile assertion ``edge_fragment_reaches_bank`` checks it.
    * - 8
      - The tile's only horizontal layers are M2 and M4, both blocked by the
        macros, so every route between the two logic regions uses the two
@@ -192,9 +193,7 @@ in which its fix is checked, and the table records no results.
      - A vertical end marker waits until the cross end marker has left the
        head of the cross receive queue, so every relayed fragment is ahead
        of it. Found by the link model at two credits.
-     - Link model at one and two credits; the diagonal relay case, whose
-       second frame carries one relayed fragment through an otherwise idle
-       array
+     - Link model at two credits. No bench run reproduces the race.
    * - 15
      - Total conflict, with the plan's threshold of a conflict of exactly
        one, can never occur, because full masses are not representable

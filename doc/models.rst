@@ -216,10 +216,10 @@ run.
        marker, and both wait in the cross receive queue of ``u_tile_0_1``.
        ``u_tile_0_1`` sends its north end marker and relays the diagonal
        after it.
-     - The north credits of ``u_tile_0_1`` are held back, so a relayed
-       fragment waits at the head of its cross receive queue while the cross
-       end marker arrives behind it. The north end marker must leave after
-       the relayed fragment.
+     - No bench run. The race needs a relayed fragment held at the head of
+       the cross receive queue, behind a busy north transmitter, while the
+       cross end marker arrives, and the bench cannot set that up from the
+       ports. The link model at two credits covers it.
    * - A cell that needs two cross entries, with a one-entry transmit queue
      - deadlock, 36 states
      - Each south tile's first cell sends an edge and a diagonal fragment on

@@ -788,15 +788,22 @@ of cells) it gives a core of 41,398 um2 in a die of 206.064 x 209.520 um,
 52% utilized after placement. The outline is fixed at RTL freeze.
 
 A 256x64 macro is 16.72 x 42 um and a 256x128 macro is 16.72 x 84 um, so each
-parity class stacks its accumulator bank over its state bank in a column
-126 um tall. Channels of at least 20 um above and below the columns give the
-166 um height. The macro pins all lie on one long edge on M4, and the macros
-block M1 to M4. The tile's only horizontal layers are M2 and M4, so each
-east-west route passes above or below the macro columns, and only M5 crosses a
-macro. At the present size those detours cost almost 600 ps at global route,
-which the placement's estimates do not see (run record Tile timing from clock
-tree to global route), so each column needs a routing gap for east-west nets
-before the tile is routed.
+parity class stacks its accumulator bank over its state bank in a column. The
+macro pins all lie on one long edge on M4, and the macros block M1 to M4. The
+tile's only horizontal layers are M2 and M4, so an east-west route can cross a
+column only where no macro stands, and only M5 crosses a macro. With the two
+macros abutted, every such route went round the column's ends, and the detours
+cost almost 600 ps at global route, which the placement's estimates do not see
+(run record Tile timing from clock tree to global route).
+
+Each column therefore has three passages: a channel of at least 20 um below the
+state macro, a gap of at least 20 um between the state and the accumulator
+macro, and a channel of at least 20 um above the accumulator. The floorplan
+script keeps both channels at their minimum (25.92 um below and 24.00 um above,
+each with the 2 um macro halo, in the 205.2 um core) and gives the rest, 29.28
+um, to the gap, so most east-west routes cross at mid-height. The channels
+carry soft placement blockages over the columns, and the gap does not, so cells
+that serve both regions can be placed in it.
 
 The columns and regions stand as follows, from west to east in the west-column
 view (spine to the east). The east column is the same layout mirrored about
@@ -832,12 +839,12 @@ the vertical axis.
 
 Each update half-lane sits beside both of its banks. Only the measurement and
 posterior words, the prediction's state reads and contributions for the
-odd-column banks, and the link traffic cross between the regions. The channels
-carry soft placement blockages. The table counts the nets that cross each
-macro column against the usable tracks of the two 20 um channels. M2 has 6
-free tracks in each 0.27 um row and M4 has one track every 48 nm, and the
-platform's global routing derate of 25% leaves about 646 tracks a channel, or
-1,292 for the two.
+odd-column banks, and the link traffic cross between the regions. The table
+counts the nets that cross each macro column against the usable tracks of its
+three passages. M2 has 6 free tracks in each 0.27 um row and M4 has one track
+every 48 nm, and the platform's global routing derate of 25% leaves about 837
+tracks in the lower channel, 775 in the upper one and 945 in the gap, or 2,557
+in all.
 
 .. list-table::
    :header-rows: 1
@@ -887,10 +894,10 @@ platform's global routing derate of 25% leaves about 646 tracks a channel, or
      - 0
      - about 685
      - about 533
-   * - Share of 1,292 usable tracks
+   * - Share of 2,557 usable tracks
      - 0%
-     - 53%
-     - 41%
+     - 27%
+     - 21%
 
 North and south link pins use M5 and stand above and below region W. Each bit
 of ``north_tx_`` lies at the same x as its partner bit of ``south_rx_``, and
@@ -1014,8 +1021,8 @@ counts 86,258 as logic, in 20,363 um2.
 
 Both tile counts are far above the estimate, and six tiles bring the total
 nearer 222,000 than eight, so ``N_TILES`` is 6. The grid then has 96 rows and
-64 columns, the update takes 3,072 beats and the workload's frame takes 5,664
-cycles. The tile is still above the 78,000 cells that the sign-off size check
+64 columns, the update takes 3,072 beats and the workload's frames take up to
+5,664 cycles (5,582 in the two frames that the bench now runs). The tile is still above the 78,000 cells that the sign-off size check
 allows for its planned 52,000, and that miss is open.
 
 Verification and sign-off
@@ -1041,12 +1048,11 @@ stands, inside the top.
      - diagonal motion through each relay direction, one diagonal fragment
        through an otherwise idle array, and a cross fragment that arrives in
        a write cycle of a fully loaded bank, with the latency assertions
-   * - Configuration
-     - configuration beats between frames and within a frame
    * - Short and malformed frames
-     - a frame 96 beats short, a configuration beat at position 2,000, two
-       frame-start beats in a row, stray and reserved beats, each followed by
-       a frame that matches the model
+     - stray, configuration and reserved beats before the first frame, a
+       frame 96 beats short, a configuration beat at position 2,000 and
+       configuration beats between frames, two frame-start beats in a row,
+       each followed by a frame that matches the model
    * - Converging motion
      - worst converging motion at the clamp and uniform maximum motion toward
        the spine, printing the frame time

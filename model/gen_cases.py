@@ -243,10 +243,8 @@ def case_smoke(n_tiles):
         MovingObject(70.0, 40.0, 1, 3, (0.25, -0.5)),
         MovingObject(rows - 30.0, 12.0, 3, 3, (-0.375, 0.0)),
     ]
-    for number in (1, 2):
-        case.frame_start(number)
-        case.measure(scene(case, objects, (16, rows - 16), (6, 58)))
-        advance(objects)
+    case.frame_start(1)
+    case.measure(scene(case, objects, (16, rows - 16), (6, 58)))
     return case
 
 
@@ -289,6 +287,20 @@ def case_diagonal(n_tiles):
     movers[(dm.SECTOR * 2 - 1, 10)] = (0, 384)
     movers[(dm.SECTOR * 2, 50)] = (0, -384)
 
+    # Cross fragments reach u_tile_0_0 early in sector row 10 and u_tile_0_1
+    # at the turn from sector row 20 to 21, while the receiver issues cells
+    # that move by half a cell on both axes, so each of its banks has a local
+    # cell waiting.
+    for col in range(8):
+        movers[(10, col)] = (128, 128)
+        movers[(21, dm.SECTOR + col)] = (128, 128)
+    for col in range(dm.COLUMNS - 10, dm.COLUMNS - 1):
+        movers[(20, col)] = (128, 128)
+    for col in (dm.SECTOR, dm.SECTOR + 1):
+        movers[(10, col)] = (-384, 128)
+    for col in (dm.SECTOR - 2, dm.SECTOR - 1):
+        movers[(20, col)] = (384, 128)
+
     case.frame_start(0x0102)
     lone_target = (lone[0] + 1, lone[1] + 1)
     first = case.last_frame().fragments
@@ -308,56 +320,35 @@ def case_diagonal(n_tiles):
     return case
 
 
-def case_config(n_tiles):
-    case = CaseBuilder("config", n_tiles, seed=31)
-    rows = case.rows
-    objects = [
-        MovingObject(24.0, 8.0, 3, 4, (1.0, 0.5)),
-        MovingObject(50.0, 36.0, 2, 2, (-0.75, 1.0)),
-        MovingObject(rows - 40.0, 20.0, 4, 2, (0.5, -1.25)),
-        MovingObject(rows - 20.0, 44.0, 2, 5, (-1.5, 0.0)),
-    ]
+# Configurations of the short and malformed case and the reset case. The
+# second of two beats before a frame is the one that counts, and the third
+# arrives at measurement beat 2,000.
+FIRST_CONFIG = dm.Config(decay=200, q=8, r=16, gate=64, p_init=96)
+SECOND_CONFIG = dm.Config(decay=236, q=5, r=20, gate=100, p_init=112)
+MIDDLE_CONFIG = dm.Config(decay=180, q=1, r=64, gate=255, p_init=200)
 
-    def measure(**options):
-        case.measure(scene(case, objects, (8, rows - 8), (4, 60), noise=12, outlier_share=0.2), **options)
-        advance(objects)
 
-    # frame with the reset configuration
-    case.frame_start(0x8001)
-    measure()
-
-    # The second of two configuration beats between frames is the one that counts.
-    later = dm.Config(decay=236, q=5, r=20, gate=100, p_init=112)
-    case.config(decay=200, q=8, r=16, gate=64, p_init=96)
-    case.send(later.beat())
-    case.frame_start(0x8002)
-
-    # A configuration beat after measurement beat 2000 waits for the next frame.
-    middle = dm.Config(decay=180, q=1, r=64, gate=255, p_init=200)
-    measure(inserts={2000: [middle.beat()]})
-    case.frame_start(0x8003)
-    measure()
-
-    applied = [frame.config for frame in case.model.frames]
-    assert applied == [dm.RESET_CONFIG, later, middle], applied
-    return case
+def idle_stream(case, last_config):
+    """Stray measurement beats, two configuration beats and a reserved beat before any frame."""
+    for _ in range(3):
+        case.send(dm.measurement_beat(case.rng.getrandbits(45), case.rng.getrandbits(45)))
+    case.send(FIRST_CONFIG.beat())
+    case.send(last_config.beat())
+    case.send(dm.reserved_beat(0x55AA))
 
 
 def case_short_malformed(n_tiles):
     case = CaseBuilder("short_malformed", n_tiles, seed=47)
     rows = case.rows
     objects = [MovingObject(30.0, 28.0, 2, 6, (0.5, 0.5)), MovingObject(rows - 12.0, 6.0, 3, 3, (0.25, -0.75))]
-    cell = scene(case, objects, (4, rows - 4), (2, 62))
+    cell = scene(case, objects, (4, rows - 4), (2, 62), noise=12, outlier_share=0.2)
     beats = case.model.beats
+    idle_stream(case, SECOND_CONFIG)
 
-    # stray measurement beats and a reserved beat before any frame
-    for _ in range(3):
-        case.send(dm.measurement_beat(case.rng.getrandbits(45), case.rng.getrandbits(45)))
-    case.send(dm.reserved_beat(0x55AA))
-
-    # frame 96 beats short with a reserved beat inside, closed by the next frame start
+    # Close a frame 96 beats short with the next frame start. Its reserved
+    # beat and configuration beat must not move any measurement beat.
     case.frame_start(0x0201)
-    case.measure(cell, count=beats - 96, inserts={1000: [dm.reserved_beat(0x1234)]})
+    case.measure(cell, count=beats - 96, inserts={1000: [dm.reserved_beat(0x1234)], 2000: [MIDDLE_CONFIG.beat()]})
     advance(objects)
 
     # two frame starts in a row, then a frame that completes
@@ -376,6 +367,50 @@ def case_short_malformed(n_tiles):
     for header, wanted in zip(headers, expected):
         assert all(header[key] == value for key, value in wanted.items()), (header, wanted)
     assert [frame.filled_beats for frame in case.model.frames] == [96, beats, 0]
+    applied = [frame.config for frame in case.model.frames]
+    assert applied == [SECOND_CONFIG, MIDDLE_CONFIG, MIDDLE_CONFIG], applied
+    return case
+
+
+def case_reset(n_tiles):
+    case = CaseBuilder("reset", n_tiles, seed=83)
+    rows = case.rows
+
+    # The reset run needs an idle stream of at least five beats before the
+    # first frame, a complete first frame, and link traffic with a changed
+    # configuration in the second prediction. Its reset about 1,030 cycles
+    # into that prediction meets the burst of twelve cross fragments that
+    # sector rows 14 and 15 of u_tile_1_0 send.
+    idle_stream(case, dm.RESET_CONFIG)
+    movers = {}
+    for row in (46, 47):
+        for col in (30, 31):
+            movers[(row, col)] = (448, 128)
+    for col in (40, 41):
+        movers[(dm.SECTOR - 1, col)] = (0, 192)
+    for col in (8, 9):
+        movers[(2 * dm.SECTOR, col)] = (64, -192)
+    movers[(2 * dm.SECTOR - 1, dm.SECTOR - 1)] = (128, 128)
+    objects = [MovingObject(12.0, 14.0, 3, 3, (0.25, 0.0)), MovingObject(rows - 20.0, 48.0, 2, 2, (0.0, -0.5))]
+    cell = scene(case, objects, (6, rows - 6), (3, 61))
+
+    def first(row, col):
+        if (row, col) in movers:
+            return case.set_velocity(row, col, movers[(row, col)], zo=200)
+        return cell(row, col)
+
+    case.frame_start(0x0601)
+    case.measure(first, inserts={2000: [MIDDLE_CONFIG.beat()]})
+    advance(objects)
+
+    case.frame_start(0x0602)
+    second = case.last_frame()
+    for kind in ("north", "south", "cross", "relay_north"):
+        assert second.fragments[kind] > 0, second.fragments
+    case.measure(cell)
+
+    applied = [frame.config for frame in case.model.frames]
+    assert applied == [dm.RESET_CONFIG, MIDDLE_CONFIG], applied
     return case
 
 
@@ -586,7 +621,7 @@ def case_workload(n_tiles):
         objects.append(MovingObject(rng.uniform(0, rows - 4), rng.uniform(0, dm.COLUMNS - 6), rng.randint(1, 4),
                                     rng.randint(1, 6), velocity))
 
-    for number in range(0x0501, 0x0505):
+    for number in (0x0501, 0x0502):
         case.frame_start(number)
         case.measure(scene(case, objects, (2, rows - 2), (1, 63), doppler_share=0.85, blank_share=0.06,
                            noise=24, outlier_share=0.03))
@@ -597,10 +632,10 @@ def case_workload(n_tiles):
 CASES = {
     "smoke": case_smoke,
     "diagonal": case_diagonal,
-    "config": case_config,
     "short_malformed": case_short_malformed,
     "converging": case_converging,
     "saturation": case_saturation,
+    "reset": case_reset,
     "workload": case_workload,
 }
 

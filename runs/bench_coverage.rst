@@ -159,26 +159,6 @@ a cross fragment meets a loaded bank. Only one random start state is run, for
 the reason above. The frame time printed by the reset and stall runs is not
 judged.
 
-Review rows with weak tests
-===========================
-
-The design review table was read against the runs it names:
-
-* Row 3 names resets from random start states over several seeds, and the
-  bench runs one. The frame after the scan shift simulation is not run.
-* Row 4 names the short and malformed run, but the configuration beat at
-  position 2,000 is in the config run.
-* Row 5 asks for a reset at every offset. The runs reset at each tile's
-  offset, in the sweep, at frame start and in two predictions, but never
-  during an idle stream of stray or configuration beats.
-* Row 7 has no directed case. Cross fragments meet loaded banks in the
-  diagonal run, but only the RTL's own assertion sees the cycle.
-* Row 14 names a single relayed fragment through an idle array, which cannot
-  reproduce the race. That needs a relayed fragment queued behind a busy
-  vertical transmitter when the cross marker arrives, which only the link
-  model covers.
-* Rows 8 to 10 are flow and CI checks and were not read here.
-
 Survivors after the timing rework
 =================================
 
@@ -327,3 +307,246 @@ Not checked
 Mutants 21 and 111 were shown equivalent by the reasoning and the sweep
 above, not by a formal proof on the RTL. Mutant 21 was not seeded by hand.
 Coverage and gate-level simulation were not run in this round.
+
+Review rows with weak tests
+===========================
+
+Rows 3, 4, 5, 7 and 14 of the design review table named tests that the bench
+did not hold in full. For each, the bench now holds what the row names, or
+this record says what it cannot hold and what covers it instead. Rows 8 to 10
+are flow and CI checks and were not read here. Every fault and wrong value
+below was placed in a scratch copy outside the repository.
+
+Row 3
+-----
+
+The row asks for resets at the minimum length from random start states over
+several seeds. Six runs start from random states (seeds 27, 34, 42, 50, 55
+and 59), and each begins with the 6-cycle reset. The reset run applies ten
+more resets of that length from its random start. To see whether these runs
+catch the fault of the row, the reset term was removed from the enable of the
+first clock gate in ``dog_predict``, so a random issue-stage valid can survive
+the reset. Five of the six random-start runs failed, on a posterior mismatch
+or on the tile assertion ``not_relayed``, and smoke (seed 27) passed. The short
+and malformed run and the workload run, which start from zeros, passed.
+
+The bench part of the row is therefore met. Its other two parts are not. The
+gate-level runs from random starts belong to the sign-off gatesim check, which
+was not run in this round, and no frame is run after the scan shift
+simulation.
+
+Row 4
+-----
+
+The short and malformed case now holds the configuration beat at position
+2,000 of its short frame, next to the reserved beat at position 1,000. The beat
+stays pending while the top fills the 96 missing beats and takes effect at the
+next frame start. The case also took over the content of the former
+configuration run: two configuration beats before the first frame, of which
+the second counts, and a configuration beat within a frame.
+
+To see the check fail, the expected beats of a copy of the case were computed
+by the model without the beat at 2,000. The run failed at the first posterior
+beat of frame 0x0202, where the filter applied p_init 200 and q 1 (0xc9) and
+the wrong expected values kept those of the earlier configuration (0x75):
+
+.. code-block:: text
+
+   mismatch at output beat 3074 (frame 1, position 1)
+     got      00c9c9000000000000c9c90000000000
+     expected 00757500000000000075750000000000
+
+Row 5
+-----
+
+The reset run resets the filter in the places below, each time for the
+minimum of 6 cycles, and offers the next beat in the first cycle after each
+reset:
+
+* in the clearing sweep after the power-on reset,
+* in the idle stream of three stray beats, two configuration beats and a
+  reserved beat before the first frame, so that the beat refused on edge 3 is
+  a configuration beat,
+* as the frame-start beat is taken,
+* after 120 to 125 update beats, once with each tile's beat in flight,
+* in the second prediction, as a burst of twelve cross fragments from
+  ``u_tile_1_0`` reaches ``u_tile_1_1``.
+
+The port monitor fails any ingress handshake from edge 3 of a reset until the
+clearing sweep has ended, as the interface specification requires in its
+section Reset at the ports. A new check fails a reset that was planned in a
+stream but saw no handshake on edge 1 or 2. It failed on its first run, while
+the update-beat resets still followed update beats 96 to 101 as in the
+previous plans:
+
+.. code-block:: text
+
+   BENCH FAIL: reset 7 was planned in a stream, but no beat was taken on its first two edges (cycle 10491, reset)
+
+In the update the ingress pauses for two cycles three times in every 54 beats,
+first before update beats 100, 102 and 108 (counted from 0), so some of those
+resets fell into a pause. The previous plans had the same fault, and in the
+second of them two update-beat resets were asserted after the same 101
+accepted beats. The resets now follow 120 to 125 update beats, and beats 109
+to 149 pass without a pause. The check fails again if the pauses move.
+
+With ``in_ready`` cleared by the second reset register (``rst_q2``) instead of
+the first in a copy of the RTL, which is the failing case of the row, the
+reset run failed on its reset in the idle stream:
+
+.. code-block:: text
+
+   BENCH FAIL: ingress handshake while the logic behind the port is in reset or clearing (cycle 385, reset)
+
+The previous bench also caught that fault, at its first update-beat reset.
+
+Row 7
+-----
+
+The third frame of the diagonal case now sends cross fragments into
+``u_tile_0_0`` early in its sector row 10 and into ``u_tile_0_1`` at the turn
+from its sector row 20 to 21. The receiving tile then issues cells that move
+by half a cell on both axes, so each of its four banks has a local cell
+waiting. The bench cannot see from the ports in which cycle a fragment reaches
+its bank, because a fragment that waits a slot adds the same sums. The tile
+assertion ``edge_fragment_reaches_bank`` sees it. It requires that an edge
+fragment arriving in a write cycle with no fragment of higher priority for its
+bank is read in the next cycle. A counter added to a copy of the RTL found one
+such arrival with all four banks wanted in each of the two tiles, and none in
+the previous diagonal case. The converging and workload runs already had 29
+and 20 of them.
+
+To see the check fail, the bank unit of a copy of the RTL let a waiting local
+cell win against a cross fragment. The diagonal run then failed:
+
+.. code-block:: text
+
+   %Error: dog_tile.sv:575: Assertion failed in dog_filter_tb.dut.u_tile_0_0.g_edge_latency[0].edge_fragment_reaches_bank: 'assert' failed.
+
+The previous diagonal case passed with that fault, and the converging and
+workload runs failed on the same assertion. Built without assertions, every
+run passed, and only the last converging frame grew from 6,272 to 7,414
+cycles.
+
+Row 14
+------
+
+The race of the row needs a relayed fragment in the cross receive queue of the
+relay tile behind an entry that waits, with the cross end marker behind it,
+as the prediction ends. The RTL sends the vertical end marker only after the
+cross marker has left the head of that queue, and its transmitter also takes a
+relayed fragment at the head of the queue before its marker. The bench cannot
+hold back a tile's credits or bank grants, and no case was written that makes
+an entry wait there at the end of the prediction, so no bench run reproduces
+the race. The single relayed fragment through an idle array in the diagonal
+case checks the relay path and its latency only.
+
+The link model at two credits covers the race. It passed in this round
+(``make model-link-credits2``, 3,789,108 states in 110 s), and a copy in which
+the cross marker counts as received when it enters the queue failed with
+``fragment after end marker``. The review table now names the link model alone
+for this row.
+
+Bench run time
+==============
+
+The bench check reported 42 s for all runs at a load average between 7 and 9,
+against the 40 s that the sign-off tool allows:
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 54 s
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+
+The total time follows the simulated cycles. A run simulates about 4,000
+cycles a second alone and up to 40% fewer beside two others. The cycles were
+cut as follows, with every run's purpose kept and no check removed:
+
+* The configuration run was removed, and its content moved into the short and
+  malformed case (row 4).
+* The two reset plans became one run on a case of its own, which starts with
+  the idle stream and has two frames. The reset in the first prediction was
+  dropped, because the reset in the second prediction meets the same units
+  with fragments in flight.
+* The smoke case has one frame, and the stalls run uses it.
+* The workload case has two frames, the first after reset and the first with
+  motion.
+* The quiet tail after the last beat is 40 cycles instead of 100. ``in_ready``
+  must still return within 32.
+
+The old and the new bench were run back to back, and the mutant check ran on
+the new bench with ``signoff run signoff/dog_filter.toml --only
+bench,mutants -j 3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Runs
+     - 10
+     - 8
+   * - Runs from random start states
+     - 8
+     - 6
+   * - Cycles, all runs
+     - 171,078
+     - 116,388
+   * - Run time in the bench report, three cores, back to back at a load
+       average near 6
+     - 37.9 s
+     - 30.1 s
+   * - Run time in the bench report, three cores, other runs
+     - 42.5 s (load 7 to 9)
+     - 26.5 s and 28.2 s (load 2 to 4), 30.3 s (load 1 to 4)
+   * - Run time of the same runs in the tile's bench report, three cores
+     - not run
+     - 29.7 s and 39.7 s (load 4 to 7)
+   * - Largest frame time, workload
+     - 5,664
+     - 5,582
+   * - Largest frame time, converging motion
+     - 6,272
+     - 6,272
+   * - Lines and branches covered
+     - not run
+     - 100% (1,254 lines, 482 branches)
+   * - Mutants caught, all
+     - 28 of 30
+     - 28 of 30
+   * - Mutants caught, control
+     - 19 of 20
+     - 19 of 20
+   * - Mutant check time
+     - 872 s at four cores
+     - 994 s at three cores
+
+The survivors are mutants 16, 21 and 111, which the section Survivors after
+the timing rework shows no test can catch, so none survives because of these
+changes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 994 s
+           note: survivor 16 (all): rtl/top/dog_sequencer.sv:194: bit 5 of '~tile_done' inverted, in the logic of u_sequencer.armed (Yosys's $not, pin Y, bit 5 of 6)
+           note: survivor 21 (all): rtl/tile/dog_predict.sv:93: bit 0 of 'level3[0] ^ level3[1]' stuck at 0 in 'level4[0] ^ level4[1]', in the logic of u_tile_2_1.u_predict.e2_cf_next (Yosys's $xor, pin A, bit 0 of 16)
+           note: survivor 111 (control): rtl/tile/dog_update_lane.sv:707: u_tile_2_1.g_lane[0].u_lane.result_phase[1] inverted as the condition of 'if (result_phase[1]) begin', in the logic of u_tile_2_1.g_lane[0].u_lane.zo_2
+
+The workload's largest frame time is now that of its second frame, because
+its heaviest frame (the fourth, 5,664 cycles) is no longer run. Its activity
+for power now covers one frame from the cleared grid and one with motion,
+against one and three before, so a power figure taken from it will be lower.
+
+Not checked
+-----------
+
+The load average did not reach 12 during this work, so the run time at that
+load was not measured. The 39.7 s of the tile's report came while the load
+average rose from 4 to 7, and a repeat a minute later gave 29.7 s, so a busy
+machine can still bring the total near 40 s. Gate-level simulation and power
+were not run. The reset in the second prediction was placed on the burst of
+cross fragments with a probe in a scratch copy of the bench, which showed the
+reset of ``u_tile_1_1`` with a word in its cross receive queue. No check holds
+that timing, so a change in the prediction's timing can move the reset off the
+burst without a failure.

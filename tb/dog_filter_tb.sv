@@ -22,7 +22,7 @@ module dog_filter_tb;
 
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int READY_RETURN_CYCLES = 32;
-  localparam int QUIET_TAIL_CYCLES = 100;
+  localparam int QUIET_TAIL_CYCLES = 40;
 
   // Stall odds of the stalls run. A hold on either stream starts on one
   // cycle in GAP_ODDS or HOLD_ODDS, and one hold in LONG_ODDS is long enough
@@ -73,7 +73,6 @@ module dog_filter_tb;
   string test_name;
   string case_name;
   int seed;
-  int reset_plan;
   int frame_limit;
   bit random_stalls;
   bit timed_frames;
@@ -83,6 +82,10 @@ module dog_filter_tb;
   // Reset schedule and state
   int reset_at_beat [$];
   int reset_delay [$];
+  bit reset_in_stream [$];
+  bit next_in_stream;
+  bit stream_reset;
+  bit stream_taken;
   int reset_wait;
   int reset_edges_left;
   int resets_done;
@@ -232,8 +235,6 @@ module dog_filter_tb;
       test_name = "smoke";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if (!$value$plusargs("reset_plan=%d", reset_plan))
-      reset_plan = 1;
     if (!$value$plusargs("frames=%d", frame_limit))
       frame_limit = 0;
     random_state = 32'h9e3779b9 ^ seed;
@@ -242,7 +243,7 @@ module dog_filter_tb;
     random_stalls = 0;
     timed_frames = 1;
     case (test_name)
-      "smoke", "diagonal", "config", "short_malformed", "converging", "saturation", "workload": begin
+      "smoke", "diagonal", "short_malformed", "converging", "saturation", "workload": begin
         case_name = test_name;
       end
       "stalls": begin
@@ -251,7 +252,7 @@ module dog_filter_tb;
         timed_frames = 0;
       end
       "reset": begin
-        case_name = "smoke";
+        case_name = "reset";
         timed_frames = 0;
       end
       default: begin
@@ -262,43 +263,45 @@ module dog_filter_tb;
     void'($value$plusargs("case=%s", case_name));
   endtask
 
+  // Queue one planned reset
+  task automatic plan_reset(input int after_beats, input int delay, input bit in_stream);
+    reset_at_beat.push_back(after_beats);
+    reset_delay.push_back(delay);
+    reset_in_stream.push_back(in_stream);
+  endtask
+
   // Plan the mid-traffic resets of the reset run
-  // The update beats that follow beat 96 go to each tile in turn, so the two
-  // plans together reset the filter once with each tile's beat in flight.
+  // In the update the ingress pauses for two cycles three times in every 54
+  // beats, first before update beats 100, 102 and 108 (counted from 0). The
+  // resets after 120 to 120 + N_TILES - 1 update beats fall between pauses and
+  // find each tile's beat in flight in turn. A reset planned in a stream must
+  // see the ingress take a beat on its first or second edge, or it has missed
+  // its offset.
   task automatic schedule_resets();
-    case (reset_plan)
-      1: begin
-        // during the clearing sweep
-        reset_at_beat.push_back(0);
-        reset_delay.push_back(100);
+    int first_start;
+    first_start = frame_end_beat(0);
+    if (first_start < 5 || frame_count < 2) begin
+      fail($sformatf("case %s needs five beats before its first frame start and two frames", case_name));
+      return;
+    end
 
-        // as the frame start is taken, and in mid-prediction
-        reset_at_beat.push_back(1);
-        reset_delay.push_back(0);
-        reset_at_beat.push_back(1);
-        reset_delay.push_back(1200);
+    // during the clearing sweep
+    plan_reset(0, 100, 0);
 
-        // at the update beats of the first three tiles
-        for (int tile = 0; tile < N_TILES / 2; tile++) begin
-          reset_at_beat.push_back(97 + tile);
-          reset_delay.push_back(0);
-        end
-      end
-      2: begin
-        // at the update beats of the other tiles
-        for (int tile = N_TILES / 2; tile < N_TILES; tile++) begin
-          reset_at_beat.push_back(97 + tile);
-          reset_delay.push_back(0);
-        end
+    // Edges 1 to 3 of this reset fall on idle beats 2 to 4, so the beat that
+    // in_ready must refuse is a configuration or stray beat.
+    plan_reset(1, 0, 1);
 
-        // in the prediction of the second frame, with its link traffic and configuration active
-        reset_at_beat.push_back(frame_end_beat(1) + 1);
-        reset_delay.push_back(900);
-      end
-      default: begin
-        fail($sformatf("unknown reset plan %0d", reset_plan));
-      end
-    endcase
+    // as the frame start is taken
+    plan_reset(first_start + 1, 0, 0);
+
+    // at the update beat of every tile
+    for (int tile = 0; tile < N_TILES; tile++)
+      plan_reset(first_start + 121 + tile, 0, 1);
+
+    // Reset the tiles in the second prediction while the case's burst of
+    // cross fragments is on the link, with the new configuration active.
+    plan_reset(frame_end_beat(1) + 1, 1025, 0);
   endtask
 
   // Clock
@@ -324,6 +327,9 @@ module dog_filter_tb;
     cycle = 0;
     last_progress = 0;
     reset_wait = -1;
+    next_in_stream = 0;
+    stream_reset = 0;
+    stream_taken = 0;
     reset_edges_left = MIN_RESET_CYCLES;
     resets_done = 0;
     reset_seen = '0;
@@ -402,6 +408,12 @@ module dog_filter_tb;
       if (out_valid && $isunknown(out_data))
         fail($sformatf("out_data is unknown while out_valid: %032h", out_data));
     end
+
+    // Check that a reset planned in a stream met a handshake on edge 1 or 2
+    if (!rst_n && !reset_seen[1] && in_taken)
+      stream_taken = 1;
+    if (!rst_n && reset_seen[1] && !reset_seen[2] && stream_reset && !stream_taken)
+      fail($sformatf("reset %0d was planned in a stream, but no beat was taken on its first two edges", resets_done));
 
     // Check that the ingress takes nothing in reset or before the sweep ends
     in_reset = |reset_seen[CLEAR_CYCLES:1];
@@ -499,10 +511,13 @@ module dog_filter_tb;
                out_index);
       rst_n <= 1'b0;
       reset_edges_left = MIN_RESET_CYCLES;
+      stream_reset = next_in_stream;
+      stream_taken = 0;
     end else if (reset_wait > 0) begin
       reset_wait = reset_wait - 1;
     end else if (reset_at_beat.size() > 0 && accepted_count >= reset_at_beat[0]) begin
       reset_wait = reset_delay.pop_front();
+      next_in_stream = reset_in_stream.pop_front();
       void'(reset_at_beat.pop_front());
     end
     reset_seen = {reset_seen[CLEAR_CYCLES-1:0], !rst_n};

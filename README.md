@@ -39,8 +39,8 @@ says otherwise.
 |---|---|---|
 | Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | tile placed WNS -11.5 ps (bar -45 ps), +0.8 ps after the tree, -592.5 ps at global route: **not met**; top routed: `signoff run --only slack` passes in both modes at SS, TT and FF (setup +47.2 ps, hold +1.2 ps) on the tile's clock-tree Liberty views, not flat (estimate) | Tile timing from clock tree to global route; Top clock tree on the tile's clock-tree views |
 | Hold at SS and FF | tile -8.2 ps after the tree, -229 ps at global route: **not met**; top: see the line above | same records |
-| Frame within 8,000 cycles | 5,664 (workload), 6,272 (converging motion at the clamp) | `signoff run --only bench` |
-| Bench, bit exact against the model | 10 of 10 runs pass; 44 to 53 s in all under load (40 s asked) | `signoff run --only bench` |
+| Frame within 8,000 cycles | 5,582 (workload, two frames), 6,272 (converging motion at the clamp) | `signoff run --only bench` |
+| Bench, bit exact against the model | 8 of 8 runs pass; 26.5 to 30.3 s in all, once 39.7 s at a load near 7 (under 40 s asked) | `signoff run --only bench` (record Bench against the mutant survivors) |
 | Mutants: 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (3 survivors, 2 shown to change no output) | `signoff run --only mutants` |
 | Coverage 90% of lines and branches | 100% of 1,254 lines and 482 branches | `signoff run --only coverage` |
 | Tile cells (planned 52,000, at most 1.5 times) | 86,258 logic cells (93,319 in all) after synthesis: **not met** | `signoff run --only size` |
@@ -104,12 +104,15 @@ something.
   the tile's own tree, and the tile's gated trees grow by up to 240 ps at
   global route.
 - The tile is 86,258 logic cells against the 78,000 that the size check allows.
-- The bench takes 44 to 53 s under load against the 40 s asked.
+- The bench takes 26.5 to 30.3 s, but once 39.7 s while the machine's load
+  rose, close to the 40 s asked.
 - Three mutants survive: the sequencer's arming moves a header within a
   cycle the specification leaves free, and two were shown to change no
   output (run record Bench against the mutant survivors).
-- The design review rows 3, 4, 5, 7 and 14 have weak or misnamed tests, as
-  that record lists.
+- Review row 3 also names gate-level runs from random starts and a frame
+  after the scan shift simulation, which were not run. Rows 7 and 14 rest on a
+  tile assertion and on the link model, because the ports cannot show the
+  cycle or set up the race.
 - `scripts/hold_buffers.py` fails on the tile because the flow's log and the
   database disagree on the number of hold buffers.
 - RTL freeze has not been declared.
