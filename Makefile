@@ -16,7 +16,7 @@ help:
 	@echo "make cases            regenerate tests/cases from the reference model"
 	@echo "make model-check      reference model self-checks"
 	@echo "make model            Murphi models of the link and bank unit (outside CI)"
-	@echo "make function         sign-off lock, design, bench and mutants"
+	@echo "make function         sign-off lock, design, bench, mutants and coverage"
 	@echo "make tile-place       tile flow through placement"
 	@echo "make tile-grt         tile global route"
 	@echo "make top-place        top flow through placement"
@@ -45,7 +45,7 @@ lock:
 
 function: lock
 	$(SIGNOFF) run $(TILE_CFG) --only lock,design -j $(SIGNOFF_CORES) --out $(RUNS)/tile_design
-	$(SIGNOFF) run $(TOP_CFG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(RUNS)/top_function
+	$(SIGNOFF) run $(TOP_CFG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(RUNS)/top_function
 
 # Floorplan and scan targets of the placed tile
 floorplan-check: tile-place

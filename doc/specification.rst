@@ -785,7 +785,36 @@ first estimate, about 3,500 um2 of cells and 8,427 um2 of macros, gives a core
 of about 136 x 166 um (52.8%). The floorplan script recomputes the outline
 from the synthesized cell area. For the netlist of commit 624cf2a (20,363 um2
 of cells) it gives a core of 41,398 um2 in a die of 206.064 x 209.520 um,
-52% utilized after placement. The outline is fixed at RTL freeze.
+52% utilized after placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 624cf2a, the last commit that changed it, and the
+outlines below are fixed with it. From here on an RTL change needs a reason
+from a report, a review or a failing test, and CI runs the coverage check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Die area (um2)
+     - Core area (um2)
+   * - Tile ``dog_tile``
+     - 206.064 x 209.520
+     - 201.744 x 205.200, 2.16 um margin
+     - 43,174.5
+     - 41,397.9
+   * - Top ``dog_filter`` (N_TILES = 6)
+     - 502.956 x 671.760
+     - 498.636 x 667.440, 2.16 um margin
+     - 337,865.7
+     - 332,809.6
+
+The tile's core holds 13,140 um2 of cells with scan, 328 um2 of taps and
+8,427 um2 of macros at 52.9% by the floorplan script's estimate.
 
 A 256x64 macro is 16.72 x 42 um and a 256x128 macro is 16.72 x 84 um, so each
 parity class stacks its accumulator bank over its state bank in a column. The

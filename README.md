@@ -20,6 +20,9 @@ placed, is in `runs/top_placed.png`.
 
 ## Status
 
+The RTL is frozen at commit 624cf2a, with the outlines in the specification's
+section RTL freeze. CI runs the coverage check from there on.
+
 The design is not signed off, and neither level has been through a whole
 sign-off run. Both levels are placed and have their clock trees, and the
 top is routed on views of the tile's clock-tree database. The tile is not
@@ -45,8 +48,8 @@ says otherwise.
 | Coverage 90% of lines and branches | 100% of 1,254 lines and 482 branches | `signoff run --only coverage` |
 | Tile cells (planned 52,000, at most 1.5 times) | 86,258 logic cells (93,319 in all) after synthesis: **not met** | `signoff run --only size` |
 | Tile utilization 53% | 52% placed, 55.1% after the tree | flow report, `scripts/utilization.py` |
-| Tile outline roughly square | 206.064 x 209.520 um (floats with synthesis until RTL freeze) | tile floorplan |
-| Top outline | 502.956 x 671.760 um (two columns of three tiles) | top floorplan |
+| Tile outline roughly square | 206.064 x 209.520 um die, 43,174.5 um2, fixed at RTL freeze | tile floorplan |
+| Top outline | 502.956 x 671.760 um die, 337,865.7 um2 (two columns of three tiles), fixed at RTL freeze | top floorplan |
 | Tap arrivals within 10 ps | 5.5 ps at SS, 4.6 ps at FF (global route, tile clock-tree views) | `scripts/tap_report.tcl` |
 | Insertion at most 595 ps, skew 100 ps | 615 ps and 121 ps on the tile's clock-tree views of e9f58fa (estimate): **not met** | Top clock tree on the tile's clock-tree views |
 | SLVT at most 35% of cells | 0.12% of 103,731 tile cells after the tree | `scripts/vt_mix.py` |
@@ -66,7 +69,7 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, sign-off lock, design, bench and mutants, the tile through placement with its floorplan and placement checks, the four-state simulation, and the early sign-off of both levels |
+| `make ci` | the test command: model self-checks, sign-off lock, design, bench, mutants and coverage, the tile through placement with its floorplan and placement checks, the four-state simulation, and the early sign-off of both levels |
 | `make signoff` | both levels from a clean checkout to GDS and views, the sign-off command on each, and the project's own checks (hours) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | runs the Murphi models of the links and the bank unit (outside CI) |
@@ -115,4 +118,3 @@ something.
   cycle or set up the race.
 - `scripts/hold_buffers.py` fails on the tile because the flow's log and the
   database disagree on the number of hold buffers.
-- RTL freeze has not been declared.
