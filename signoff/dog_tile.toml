@@ -1,6 +1,7 @@
 # Tile partition sign-off
 include = "signoff/dog_tile.limits.toml"
 design = "designs/dog_tile.json"
+patience = 3
 
 [files]
 synth = "build/dog_tile/results/asap7/dog_tile/base/1_2_yosys.v"
