@@ -20,6 +20,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 # Tile views
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/dog_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/dog_tile_slow.lib
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 
 # Timing corners for repair
 export CORNERS = WC BC
