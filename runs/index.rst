@@ -140,6 +140,50 @@ the stage does not give yet.
      - 0 (router)
      - --
      - Top clock tree on the tile's clock-tree views
+   * - 29.28 um gap, channels at 20 um (trial, kept)
+     - 624cf2a and a scratch change
+     - tile
+     - global route (judged before repair)
+     - -30.7 placed, -286.0 at global route
+     - -0.22, -27.4
+     - -62.5 at global route
+     - not read
+     - --
+     - --
+     - Tile column gap and repair at global route
+   * - Macros on the north and south core edges (not kept)
+     - 624cf2a and a scratch change
+     - tile
+     - global route (judged before repair)
+     - 0.0 placed, -340.4 at global route
+     - 0.0, -36.3
+     - -92.6 after the tree, -95.8 at global route
+     - not read
+     - --
+     - --
+     - Tile column gap and repair at global route
+   * - 29.28 um column gap, stitch by clock net, repair at global route
+     - f6bfa75
+     - tile
+     - global route
+     - -236.7 before repair, -31.3 after
+     - -31.0, -0.30
+     - -56.2, -38.5
+     - 0
+     - --
+     - 14,293 (55.3%, routed)
+     - Tile column gap and repair at global route
+   * - Routed tile, whole sign-off
+     - f6bfa75
+     - tile
+     - GDS and views
+     - -48.9 (sign-off, SS)
+     - -0.87
+     - -22.2 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 14,293 (55.3%)
+     - Tile column gap and repair at global route
 
 Other records: Update lane: area and timing rework (unplaced
 estimates), Mutants at the first passing bench (the survivors, with later

@@ -134,3 +134,49 @@ In an earlier run of the same stage without that cut-off, hold TNS stayed at
 -0.73 ns from iteration 960 to 1,230 while 220 more buffers went in, and the
 run was stopped. Setup and hold misses that remain after detailed routing are
 left to the routed block's sign-off and ECO.
+
+Routed tile and its sign-off
+----------------------------
+
+The tile of commit f6bfa75 was routed at eight threads (34 minutes, 0
+violations, 32.6 GB peak), streamed to GDS and given its three Liberty
+views, each in a session of its own. One whole sign-off run read:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dog_tile (not signed off): 22 passed; failed: structure,
+   clocks, electrical, record; open: size, slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func, SS
+     - -48.9 (64 of 27,320 endpoints, -0.87 ns in all)
+     - +13.3
+   * - func, TT
+     - +25.1
+     - -8.7 (8 endpoints)
+   * - func, FF
+     - +65.1
+     - -22.2 (67 endpoints, -0.415 ns in all)
+   * - shift, SS, TT and FF
+     - +9,042, +9,116, +9,156
+     - as in func
+
+The worst setup path starts at the input port ``cross_rx_valid`` and the
+worst hold path runs from ``u_predict.read_valid`` to ``state_ce_q[1]``.
+Setup at SS came out 17.6 ps worse than the global route's estimate. DRC has
+no violation, LVS passes, IR drop is 0.80% (5.6 mV) and power 76.5 mW on the
+workload. The structure check named the 38 reserved and kind bits of the
+measurement beat, which the tile never reads, and they are now listed with
+their reason. The clock check fails on the port skew of one register,
+``tile_col_q`` (59.4 ps at SS against 45.45 ps), and on a clock slew of
+74.9 ps at TT on one pin. The electrical check fails on ``scan_in[3]``,
+which reaches its first flop without a port buffer. The record check failed
+because no recorded run existed.
+
+Not done: no hold or setup ECO on the routed tile, and the top has not yet
+been routed on these views.

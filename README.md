@@ -10,55 +10,54 @@ sector with eight SRAMs each) around a top level (`dog_filter`) that parses
 the measurement stream, sequences the frame and collects the posterior grid.
 `N_TILES` is 6, so the grid is 96 x 64 cells.
 
-![Tile after its clock tree](runs/tile_cts.png)
+![Routed tile](runs/tile_routed.png)
 
-The picture shows the tile of commit 624cf2a after its clock tree (206.1 x
-209.5 um): the SRAM columns (accumulator over state) at the west edge, in
-the middle and at the east side, the logic regions between them, and the
-soft blockages over the channels above and below each column. The top,
-placed, is in `runs/top_placed.png`.
+The picture shows the routed tile of commit f6bfa75 (206.1 x 209.5 um): the
+SRAM columns at the west edge, in the middle and at the east side, each with
+its state macro below a 29 um gap and its accumulator above it, and the
+logic regions between them. Pictures of the tile after its tree and of the
+placed top are in runs/.
 
 ## Status
 
 The RTL is frozen at commit 624cf2a, with the outlines in the specification's
 section RTL freeze. CI runs the coverage check from there on.
 
-The design is not signed off, and neither level has been through a whole
-sign-off run. Both levels are placed and have their clock trees, and the
-top is routed on views of the tile's clock-tree database. The tile is not
-routed: at global route its timing falls by almost 600 ps, because
-horizontal nets detour round the SRAM columns (run record Tile timing from
-clock tree to global route). A floorplan that lets those nets through the
-columns must come before the tile's detailed route. Without a routed tile
-there is no tile GDS, no routed views and no whole sign-off run of either
-level yet.
+The design is not signed off. The tile is routed (0 router violations), has
+its GDS and views, and has had one whole sign-off run, which fails on the
+checks listed below and in `signoff/pending`. Its floorplan now opens a gap
+between the two macros of each column, and the flow repairs with slew
+margins at global route, which took the global-route slack from -592.5 ps to
+-31.3 ps (run record Tile column gap and repair at global route). The top has
+not yet been routed on the routed tile's views, so it has no whole sign-off
+run, and flat timing and IR across the levels are not measured.
 
-The tile figures come from commit 624cf2a, the top's from commit 403dc11
-(on tile views of 624cf2a, with the constraints of 873dc13 for its slack
-check), the bench and mutant figures from commit 09e189e, unless the table
-says otherwise.
+The tile figures come from commit f6bfa75 and its whole sign-off run, the
+top's from commit 403dc11 (on tile clock-tree views of 624cf2a, with the
+constraints of 873dc13 for its slack check, so they are estimates), and the
+bench figures from commit ba7c3d2, unless the table says otherwise.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | tile placed WNS -11.5 ps (bar -45 ps), +0.8 ps after the tree, -592.5 ps at global route: **not met**; top routed: `signoff run --only slack` passes in both modes at SS, TT and FF (setup +47.2 ps, hold +1.2 ps) on the tile's clock-tree Liberty views, not flat (estimate) | Tile timing from clock tree to global route; Top clock tree on the tile's clock-tree views |
-| Hold at SS and FF | tile -8.2 ps after the tree, -229 ps at global route: **not met**; top: see the line above | same records |
+| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | tile routed, sign-off: func setup -48.9 ps at SS (64 of 27,320 endpoints), +25.1 ps at TT, +65.1 ps at FF, shift +9.04 ns: **not met**; top (older run on the tile's clock-tree views, estimate): setup +47.2 ps | tile sign-off run; Top clock tree on the tile's clock-tree views |
+| Hold at SS and FF | tile routed, sign-off: +13.3 ps at SS, -8.7 ps at TT, -22.2 ps at FF (67 endpoints): **not met**, no hold ECO yet; top (estimate): +1.2 ps | tile sign-off run |
 | Frame within 8,000 cycles | 5,582 (workload, two frames), 6,272 (converging motion at the clamp) | `signoff run --only bench` |
 | Bench, bit exact against the model | 8 of 8 runs pass; 26.5 to 30.3 s in all, once 39.7 s at a load near 7 (under 40 s asked) | `signoff run --only bench` (record Bench against the mutant survivors) |
 | Mutants: 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (3 survivors, 2 shown to change no output) | `signoff run --only mutants` |
 | Coverage 90% of lines and branches | 100% of 1,254 lines and 482 branches | `signoff run --only coverage` |
 | Tile cells (planned 52,000, at most 1.5 times) | 86,258 logic cells (93,319 in all) after synthesis: **not met** | `signoff run --only size` |
-| Tile utilization 53% | 52% placed, 55.1% after the tree | flow report, `scripts/utilization.py` |
+| Tile utilization 53% | 52.9% by the floorplan estimate, 55.3% routed | `scripts/utilization.py` |
 | Tile outline roughly square | 206.064 x 209.520 um die, 43,174.5 um2, fixed at RTL freeze | tile floorplan |
 | Top outline | 502.956 x 671.760 um die, 337,865.7 um2 (two columns of three tiles), fixed at RTL freeze | top floorplan |
 | Tap arrivals within 10 ps | 5.5 ps at SS, 4.6 ps at FF (global route, tile clock-tree views) | `scripts/tap_report.tcl` |
-| Insertion at most 595 ps, skew 100 ps | 615 ps and 121 ps on the tile's clock-tree views of e9f58fa (estimate): **not met** | Top clock tree on the tile's clock-tree views |
-| SLVT at most 35% of cells | 0.12% of 103,731 tile cells after the tree | `scripts/vt_mix.py` |
-| Hold buffers under 10% of cell area | about 900 um2 (12,343 cells, about 4%) in the tile after the tree; the script fails on the flow log's count | `scripts/hold_buffers.py` |
-| Static IR drop 3% (1% tile, 2% top) | not run | open |
+| Insertion at most 595 ps, skew 100 ps | routed tile alone: 295 ps mean arrival, 111 ps skew at SS: **not met**; flat with the top not measured | tile sign-off run |
+| SLVT at most 35% of cells | 0.49% of 102,607 routed tile cells | `scripts/vt_mix.py` |
+| Hold buffers under 10% of cell area | tile 4.80% (9,419 buffers, 686.7 um2); top not measured | `scripts/hold_buffers.py` |
+| Static IR drop 3% (1% tile, 2% top) | tile 0.80% (5.6 mV); top and the sum not measured | tile sign-off run |
 | Scan chains shift | 4 tile chains of 3,207 flops and all 26 top chains pass (databases of e9f58fa) | `scripts/scan_shift.py` |
 | No control output unknown after reset | 69 control outputs known for 400 cycles after a 6-cycle reset | `scripts/four_state.py` (in CI) |
 | Global route overflow | 0 at both levels | flow logs |
-| DRC, LVS, antennas | top: no router violations and no antenna violations, GDS not merged (no tile GDS); tile: not routed | top detailed route |
+| DRC, LVS, antennas | tile: 0 router violations, signoff DRC 0 and LVS pass, ASAP7 has no antenna rules; top: not yet routed on the routed tile's views | tile sign-off run |
 
 ## Using the repository
 
@@ -95,17 +94,15 @@ something.
 
 ## Open items
 
-- The tile floorplan must let horizontal nets through the SRAM columns
-  before the tile is routed. At global route the tile reads -592.5 ps and
-  hold -229 ps, and the route stage's hold repair did not converge. A
-  trial with a 13 um gap in each column read -300.7 ps, so the gaps must be
-  wider or more.
-- No routed tile, so no tile GDS, routed views, flat timing, IR drop or
-  sign-off run of either level. The top's figures rest on the tile's
-  clock-tree views and are estimates.
-- Insertion (615 ps) and skew (121 ps) miss on those views, most of it in
-  the tile's own tree, and the tile's gated trees grow by up to 240 ps at
-  global route.
+- Tile sign-off (commit f6bfa75) fails on setup at SS (-48.9 ps, 64
+  endpoints) and hold at TT and FF (-8.7 and -22.2 ps), on the port skew of
+  one register (`tile_col_q`) and the clock slew of one pin, and on a scan
+  input without a port buffer. A hold and setup ECO on the routed tile is
+  the next step.
+- The top must be routed on the routed tile's views and signed off whole,
+  and then flat timing, IR across the levels, tap arrivals, insertion and
+  skew measured on the final netlists.
+- The routed tile alone has 111 ps of clock skew against the 100 ps limit.
 - The tile is 86,258 logic cells against the 78,000 that the size check allows.
 - The bench takes 26.5 to 30.3 s, but once 39.7 s while the machine's load
   rose, close to the 40 s asked.
@@ -116,5 +113,3 @@ something.
   after the scan shift simulation, which were not run. Rows 7 and 14 rest on a
   tile assertion and on the link model, because the ports cannot show the
   cycle or set up the race.
-- `scripts/hold_buffers.py` fails on the tile because the flow's log and the
-  database disagree on the number of hold buffers.
