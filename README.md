@@ -54,7 +54,7 @@ bench figures from commit ba7c3d2, unless the table says otherwise.
 | SLVT at most 35% of cells | 0.49% of 102,607 routed tile cells | `scripts/vt_mix.py` |
 | Hold buffers under 10% of cell area | tile 4.80% (9,419 buffers, 686.7 um2); top not measured | `scripts/hold_buffers.py` |
 | Static IR drop 3% (1% tile, 2% top) | tile 0.80% (5.6 mV); top and the sum not measured | tile sign-off run |
-| Scan chains shift | 4 tile chains of 3,207 flops and all 26 top chains pass (databases of e9f58fa) | `scripts/scan_shift.py` |
+| Scan chains shift | routed tile of f6bfa75: 4 chains of 3,315 or 3,316 flops pass, 0 bits wrong; top: all 26 chains passed on the databases of e9f58fa | `scripts/scan_shift.py` |
 | No control output unknown after reset | 69 control outputs known for 400 cycles after a 6-cycle reset | `scripts/four_state.py` (in CI) |
 | Global route overflow | 0 at both levels | flow logs |
 | DRC, LVS, antennas | tile: 0 router violations, signoff DRC 0 and LVS pass, ASAP7 has no antenna rules; top: not yet routed on the routed tile's views | tile sign-off run |
@@ -101,7 +101,10 @@ something.
   the next step.
 - The top must be routed on the routed tile's views and signed off whole,
   and then flat timing, IR across the levels, tap arrivals, insertion and
-  skew measured on the final netlists.
+  skew measured on the final netlists. Its placement, tree and global route
+  on those views ran at commit bb5b75f without error, but its
+  detailed route (28.4 GB) was stopped by the kernel's out-of-memory killer
+  while the tile's sign-off ran beside it, and was not run again.
 - The routed tile alone has 111 ps of clock skew against the 100 ps limit.
 - The tile is 86,258 logic cells against the 78,000 that the size check allows.
 - The bench takes 26.5 to 30.3 s, but once 39.7 s while the machine's load
