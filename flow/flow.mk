@@ -43,7 +43,9 @@ TILE_CTS_INPUTS = build/dog_tile/place.stamp flow/common/sram_clock_detach.tcl \
 	flow/common/post_cts.tcl $(TILE_PLACE_INPUTS)
 TILE_GRT_INPUTS = build/dog_tile/cts.stamp flow/common/post_grt.tcl $(TILE_CTS_INPUTS)
 TILE_ROUTE_INPUTS = build/dog_tile/grt.stamp $(TILE_GRT_INPUTS)
-TILE_FINAL_INPUTS = build/dog_tile/route.stamp $(TILE_ROUTE_INPUTS)
+TILE_ECO_REPAIR_INPUTS = build/dog_tile/route.stamp flow/eco/eco_repair.tcl $(TILE_ROUTE_INPUTS)
+TILE_ECO_INPUTS = build/dog_tile/eco_repair.stamp flow/eco/eco_route.tcl $(TILE_ECO_REPAIR_INPUTS)
+TILE_FINAL_INPUTS = build/dog_tile/eco.stamp $(TILE_ECO_INPUTS)
 # The views come from the routed tile. CI takes them from the placed tile
 # (TILE_VIEW_SOURCE=3_place), and early top work from the tile's clock tree
 # (4_cts), since the placed tile has no tree behind its clock pin.
@@ -57,7 +59,7 @@ TOP_SYNTH_INPUTS = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) build/dog_ti
 TOP_PLACE_INPUTS = build/dog_filter/synth.stamp flow/dog_filter/pins.tcl flow/dog_filter/macros.tcl \
 	flow/dog_filter/pdn.tcl flow/top_floorplan.py $(TOP_SYNTH_INPUTS)
 
-.PHONY: tile-synth tile-place tile-cts tile-grt tile-route tile-final tile-views top-synth top-place
+.PHONY: tile-synth tile-place tile-cts tile-grt tile-route tile-eco-repair tile-eco tile-final tile-views top-synth top-place
 
 tile-synth:
 	@$(STAGE) build/dog_tile/synth.stamp --inputs $(TILE_SYNTH_INPUTS) \
@@ -85,7 +87,25 @@ tile-route: tile-grt
 	@$(STAGE) build/dog_tile/route.stamp --inputs $(TILE_ROUTE_INPUTS) \
 		--run "$(TILE_ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
-tile-final: tile-route
+# ECO on the routed tile: clock pins of far-off port registers and of slow
+# clock pins move to nearby leaves, bare input ports get a buffer, and setup
+# and hold are repaired on extracted parasitics. The ECO reads the routed
+# database before the flow's copy (5_3_fillcell.odb) and writes 5_route.odb,
+# so that it can run again without a new route.
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 12
+TILE_ECO = $(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
+
+tile-eco-repair: tile-route
+	@$(STAGE) build/dog_tile/eco_repair.stamp --inputs $(TILE_ECO_REPAIR_INPUTS) \
+		--run "$(TILE_ECO) RUN_SCRIPT=flow/eco/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair"
+
+tile-eco: tile-eco-repair
+	@$(STAGE) build/dog_tile/eco.stamp --inputs $(TILE_ECO_INPUTS) \
+		--run "$(TILE_ECO) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route"
+
+tile-final: tile-eco
 	@$(STAGE) build/dog_tile/final.stamp --inputs $(TILE_FINAL_INPUTS) \
 		--run "$(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish" \
 		--run "$(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-gds"

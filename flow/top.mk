@@ -17,11 +17,13 @@ top-grt: top-cts
 		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_route" \
 		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-grt"
 
-# Detailed route, fill and the final report, from the global route
+# Detailed route, fill and the final report, from the global route. Detailed
+# routing gets the route thread count, as at the tile.
 top-route: top-grt
 	@$(STAGE) build/dog_filter/route.stamp --inputs $(TOP_ROUTE_INPUTS) \
 		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_finish" \
-		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish" \
+		--run "$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish" \
 		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-gds"
 
 # Tile tap arrivals at SS and FF, one corner a session

@@ -92,7 +92,11 @@ while {$arrival + $step / 2 < $target} {
     unset_dont_touch [get_cells htree_spine]
     unset_dont_touch [get_nets [$step_net getName]]
     set buffer [odb::dbInst_create $block $delay_master htree_delay_$count]
-    set net [odb::dbNet_create $block htree_delay_$count]
+    # Tie the supplies here: global_connect passes dont_touch cells by.
+    foreach pin {VDD VSS} {
+        [$buffer findITerm $pin] connect [$block findNet $pin]
+    }
+    set net [odb::dbNet_create $block htree_delay_${count}_net]
     $net setSigType CLOCK
     $spine_input disconnect
     [$buffer findITerm A] connect $step_net
@@ -101,7 +105,7 @@ while {$arrival + $step / 2 < $target} {
     $buffer setLocation $spine_x [expr {$spine_y + ($count + 1) * $row_height}]
     $buffer setPlacementStatus PLACED
     set_dont_touch [get_cells [list htree_spine htree_delay_$count]]
-    set_dont_touch [get_nets [list [$step_net getName] htree_delay_$count]]
+    set_dont_touch [get_nets [list [$step_net getName] htree_delay_${count}_net]]
     estimate_parasitics -placement
     set previous $arrival
     set arrival [mean_arrival $flop_pins]

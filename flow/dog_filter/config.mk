@@ -53,11 +53,25 @@ export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 export HTREE_BUFFER = BUFx16f_ASAP7_75t_L
 export HTREE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = flow/dog_filter/htree.tcl
-export CTS_ARGS = -clk_nets clk_top -sink_clustering_enable
+# CTS_ARGS replaces the flow's cluster settings, so they are given as flags,
+# the tile's values. Without them one leaf net of the routed top spanned
+# 160 um, and five of its clock pins read up to 139 ps of slew at TT against
+# 60 ps.
+export CTS_ARGS = -clk_nets clk_top -sink_clustering_enable -sink_clustering_size 20 \
+	-sink_clustering_max_diameter 25 -distance_between_buffers 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/dog_filter/clock_balance.tcl
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Repair margins
+# The top routed on the routed tile's views (before the tile ECO) met timing
+# in the flow's own final report, but sign-off read 45 pins over the slew
+# limit (0.44 ns against 0.32 at SS), setup -9.9 ps on an input path and
+# hold -18.4 ps at FF on 315 tile-to-top endpoints. Repair at global route
+# therefore asks for slew and load well inside the limits and for setup and
+# hold margins above that gap.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
+export HOLD_SLACK_MARGIN = 30
+export SETUP_SLACK_MARGIN = 15
 
 # Routing
 # Signals and the clock tree use M1 to M7, M8 and M9 carry only power.

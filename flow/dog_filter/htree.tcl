@@ -98,6 +98,11 @@ proc place_tree_buffer {name x y} {
     global buffer_master buffer_width fixed_boxes
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $buffer_master $name]
+    # Tie the supplies here: the tree's cells are dont_touch, and
+    # global_connect passes dont_touch cells by.
+    foreach pin {VDD VSS} {
+        [$inst findITerm $pin] connect [$block findNet $pin]
+    }
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {$y < [$box yMin] || $y >= [$box yMax]} {
@@ -125,8 +130,10 @@ proc place_tree_buffer {name x y} {
     error "htree: no free site for $name near ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
 }
 
+# Tree nets take a suffix of their own: a net named like a cell stops the
+# netlist's readers (a Verilog wire and an instance may not share a name).
 proc tree_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     return $net
 }
@@ -160,7 +167,8 @@ set columns_net [tree_net htree_columns]
 [$root findITerm Y] connect $columns_net
 set spine [place_tree_buffer htree_spine $root_x [expr {$column_y + 300}]]
 [$spine findITerm A] connect $columns_net
-set top_net [tree_net clk_top]
+set top_net [odb::dbNet_create $block clk_top]
+$top_net setSigType CLOCK
 [$spine findITerm Y] connect $top_net
 foreach term $flop_pins {
     $term connect $top_net
