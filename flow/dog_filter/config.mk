@@ -65,12 +65,14 @@ export POST_CTS_TCL = flow/dog_filter/clock_balance.tcl
 # The top routed on the routed tile's views (before the tile ECO) met timing
 # in the flow's own final report, but sign-off read 45 pins over the slew
 # limit (0.44 ns against 0.32 at SS), setup -9.9 ps on an input path and
-# hold -18.4 ps at FF on 315 tile-to-top endpoints. Repair at global route
-# therefore asks for slew and load well inside the limits and for setup and
-# hold margins above that gap.
+# hold -18.4 ps at FF on 315 tile-to-top endpoints. Repair therefore asks
+# for slew and load well inside the limits and for a setup margin. A hold
+# margin of 30 ps stopped the tree step: its hold repair stalled at -7.7 ps
+# on one scan input (u_ingress.skid_data[110]/SI) and ran into the buffer
+# cap (RSZ-0060, 9,156 buffers), so hold keeps its 10 ps.
 export SLEW_MARGIN = 40
 export CAP_MARGIN = 20
-export HOLD_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 15
 
 # Routing

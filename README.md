@@ -12,7 +12,7 @@ the measurement stream, sequences the frame and collects the posterior grid.
 
 ![Routed tile](runs/tile_routed.png)
 
-The picture shows the routed tile of commit f6bfa75 (206.1 x 209.5 um): the
+The picture shows the routed tile after the ECO stage, commit 616a451 (206.1 x 209.5 um): the
 SRAM columns at the west edge, in the middle and at the east side, each with
 its state macro below a 29 um gap and its accumulator above it, and the
 logic regions between them. Pictures of the tile after its tree and of the
@@ -23,24 +23,22 @@ placed top are in runs/.
 The RTL is frozen at commit 624cf2a, with the outlines in the specification's
 section RTL freeze. CI runs the coverage check from there on.
 
-The design is not signed off. The tile is routed (0 router violations), has
-its GDS and views, and has had one whole sign-off run, which fails on the
-checks listed below and in `signoff/pending`. Its floorplan now opens a gap
-between the two macros of each column, and the flow repairs with slew
-margins at global route, which took the global-route slack from -592.5 ps to
--31.3 ps (run record Tile column gap and repair at global route). The top has
-not yet been routed on the routed tile's views, so it has no whole sign-off
-run, and flat timing and IR across the levels are not measured.
+The design is not signed off. The tile is routed, repaired by a scripted ECO
+stage on its routed database and routed again (0 router violations), has its
+GDS and views, and has had a whole sign-off run after the ECO: it meets
+setup at SS and the clock and electrical checks, and is open on two slack
+items and its size (run record Tile ECO on the routed database). The top is
+built again on the ECO tile's views; its figures below say which run made
+them.
 
-The tile figures come from commit f6bfa75 and its whole sign-off run, the
-top's from commit 403dc11 (on tile clock-tree views of 624cf2a, with the
-constraints of 873dc13 for its slack check, so they are estimates), and the
-bench figures from commit ba7c3d2, unless the table says otherwise.
+The tile figures come from commit 616a451 (the ECO stage on the routed
+tile of f6bfa75) and its whole sign-off run, and the bench figures from
+commit ba7c3d2, unless the table says otherwise.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | tile routed, sign-off: func setup -48.9 ps at SS (64 of 27,320 endpoints), +25.1 ps at TT, +65.1 ps at FF, shift +9.04 ns: **not met**; top (older run on the tile's clock-tree views, estimate): setup +47.2 ps | tile sign-off run; Top clock tree on the tile's clock-tree views |
-| Hold at SS and FF | tile routed, sign-off: +13.3 ps at SS, -8.7 ps at TT, -22.2 ps at FF (67 endpoints): **not met**, no hold ECO yet; top (estimate): +1.2 ps | tile sign-off run |
+| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | tile after the ECO, sign-off: register and input paths met at SS; output setup -15.3 ps at SS in func on `scan_out[0]`: **not met**; +47.2 ps at TT, +84.6 ps at FF, shift +9.08 ns | tile sign-off run |
+| Hold at SS and FF | tile after the ECO, sign-off: +27.1 ps at SS, +6.7 ps at TT, -14.3 ps at FF (31 south link inputs): **not met** | tile sign-off run |
 | Frame within 8,000 cycles | 5,582 (workload, two frames), 6,272 (converging motion at the clamp) | `signoff run --only bench` |
 | Bench, bit exact against the model | 8 of 8 runs pass; 26.5 to 30.3 s in all, once 39.7 s at a load near 7 (under 40 s asked) | `signoff run --only bench` (record Bench against the mutant survivors) |
 | Mutants: 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (3 survivors, 2 shown to change no output) | `signoff run --only mutants` |
@@ -50,14 +48,14 @@ bench figures from commit ba7c3d2, unless the table says otherwise.
 | Tile outline roughly square | 206.064 x 209.520 um die, 43,174.5 um2, fixed at RTL freeze | tile floorplan |
 | Top outline | 502.956 x 671.760 um die, 337,865.7 um2 (two columns of three tiles), fixed at RTL freeze | top floorplan |
 | Tap arrivals within 10 ps | 5.5 ps at SS, 4.6 ps at FF (global route, tile clock-tree views) | `scripts/tap_report.tcl` |
-| Insertion at most 595 ps, skew 100 ps | routed tile alone: 295 ps mean arrival, 111 ps skew at SS: **not met**; flat with the top not measured | tile sign-off run |
-| SLVT at most 35% of cells | 0.49% of 102,607 routed tile cells | `scripts/vt_mix.py` |
-| Hold buffers under 10% of cell area | tile 4.80% (9,419 buffers, 686.7 um2); top not measured | `scripts/hold_buffers.py` |
+| Insertion at most 595 ps, skew 100 ps | tile alone after the ECO: 295.5 ps mean arrival, 110.2 ps skew at SS: **not met**; flat with the top not measured | tile sign-off run |
+| SLVT at most 35% of cells | 0.58% of 103,685 tile cells after the ECO | `scripts/vt_mix.py` |
+| Hold buffers under 10% of cell area | tile after the ECO 5.32% (10,481 buffers, 764.3 um2); top not measured | `scripts/hold_buffers.py` |
 | Static IR drop 3% (1% tile, 2% top) | tile 0.80% (5.6 mV); top and the sum not measured | tile sign-off run |
-| Scan chains shift | routed tile of f6bfa75: 4 chains of 3,315 or 3,316 flops pass, 0 bits wrong; top: all 26 chains passed on the databases of e9f58fa | `scripts/scan_shift.py` |
+| Scan chains shift | tile after the ECO: 4 chains of 3,315 or 3,316 flops pass, 0 bits wrong; top: all 26 chains passed on the databases of e9f58fa | `scripts/scan_shift.py` |
 | No control output unknown after reset | 69 control outputs known for 400 cycles after a 6-cycle reset | `scripts/four_state.py` (in CI) |
 | Global route overflow | 0 at both levels | flow logs |
-| DRC, LVS, antennas | tile: 0 router violations, signoff DRC 0 and LVS pass, ASAP7 has no antenna rules; top: not yet routed on the routed tile's views | tile sign-off run |
+| DRC, LVS, antennas | tile after the ECO: 0 router violations, signoff DRC 0 and LVS pass, ASAP7 has no antenna rules; top: see below | tile sign-off run |
 
 ## Using the repository
 
@@ -72,7 +70,7 @@ model` also needs the Debian package `rumur`.
 | `make signoff` | both levels from a clean checkout to GDS and views, the sign-off command on each, and the project's own checks (hours) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | runs the Murphi models of the links and the bank unit (outside CI) |
-| `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views` | the tile flow by stage; a stage reruns when the content of its inputs, or its command, changes |
+| `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-eco-repair`, `tile-eco`, `tile-final`, `tile-views` | the tile flow by stage, with the ECO on the routed tile before the final report; a stage reruns when the content of its inputs, or its command, changes |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-taps` | the top flow by stage and the tap report |
 | `make scan-check`, `four-state-check`, `metrics` | scan shift through every chain, the four-state reset simulation, and utilization, hold-buffer, Vt, clock, IR and flat timing scripts |
 
@@ -94,11 +92,11 @@ something.
 
 ## Open items
 
-- Tile sign-off (commit f6bfa75) fails on setup at SS (-48.9 ps, 64
-  endpoints) and hold at TT and FF (-8.7 and -22.2 ps), on the port skew of
-  one register (`tile_col_q`) and the clock slew of one pin, and on a scan
-  input without a port buffer. A hold and setup ECO on the routed tile is
-  the next step.
+- Tile sign-off after the ECO (commit 616a451) is open on output setup
+  to `scan_out[0]` at SS in func (-15.3 ps; the flow times the scan outputs
+  at ten cycles, sign-off's func mode at one) and on hold at FF of 31 south
+  link inputs (-14.3 ps), whose 10 to 28 ps of setup slack leaves no room
+  for a buffer.
 - The top must be routed on the routed tile's views and signed off whole,
   and then flat timing, IR across the levels, tap arrivals, insertion and
   skew measured on the final netlists. Its placement, tree and global route
