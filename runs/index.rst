@@ -184,6 +184,28 @@ the stage does not give yet.
      - 0 (router and sign-off DRC)
      - 14,293 (55.3%)
      - Tile column gap and repair at global route
+   * - Tile ECO on the routed database
+     - 616a451
+     - tile
+     - ECO, route again, views
+     - +6.9 (flow); func setup met, output -15.3 (sign-off, SS)
+     - -0.02
+     - -14.3 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 14,373
+     - Tile ECO on the routed database
+   * - Top on the ECO tile's views
+     - e20bcef
+     - top
+     - route, sign-off but drc, flat timing
+     - +13.0 (flow); met (sign-off)
+     - 0
+     - -7.3 (sign-off, FF)
+     - 0
+     - 0 (router); drc not run
+     - 4,130
+     - Top on the ECO tile's views
 
 Other records: Update lane: area and timing rework (unplaced
 estimates), Mutants at the first passing bench (the survivors, with later

@@ -69,3 +69,14 @@ input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# In func mode scan_en holds every scan flop on its functional input, so the
+# tiles' scan inputs, which the top feeds straight from its scan ports, are
+# static there; they shift only in shift mode, at the 10 ns shift clock. The
+# top's constraints give the scan ports no input delay in func mode.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_*_*.scan_in"]
+modes = ["func"]
+reason = "scan inputs hold still in func mode, where scan_en selects every flop's functional input"

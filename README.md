@@ -27,9 +27,12 @@ The design is not signed off. The tile is routed, repaired by a scripted ECO
 stage on its routed database and routed again (0 router violations), has its
 GDS and views, and has had a whole sign-off run after the ECO: it meets
 setup at SS and the clock and electrical checks, and is open on two slack
-items and its size (run record Tile ECO on the routed database). The top is
-built again on the ECO tile's views; its figures below say which run made
-them.
+items and its size (run record Tile ECO on the routed database). The top, built again
+on the ECO tile's views at commit e20bcef, is routed (0 violations) and
+signed off with every check but drc: 23 pass, and it fails hold at FF
+(-7.3 ps, 5 endpoints), clock slew (4 pins), IR (7.2%) and the levels check
+(run record Top on the ECO tile's views). Flat timing of both levels meets
+on every tile-to-tile path.
 
 The tile figures come from commit 616a451 (the ECO stage on the routed
 tile of f6bfa75) and its whole sign-off run, and the bench figures from
@@ -47,15 +50,16 @@ commit ba7c3d2, unless the table says otherwise.
 | Tile utilization 53% | 52.9% by the floorplan estimate, 55.3% routed | `scripts/utilization.py` |
 | Tile outline roughly square | 206.064 x 209.520 um die, 43,174.5 um2, fixed at RTL freeze | tile floorplan |
 | Top outline | 502.956 x 671.760 um die, 337,865.7 um2 (two columns of three tiles), fixed at RTL freeze | top floorplan |
-| Tap arrivals within 10 ps | 5.5 ps at SS, 4.6 ps at FF (global route, tile clock-tree views) | `scripts/tap_report.tcl` |
+| Tap arrivals within 10 ps | 5.51 ps at SS, 4.61 ps at FF (top of e20bcef at global route) | `scripts/tap_report.tcl` |
+| Flat timing of both levels at SS and FF | tile-to-tile paths met: setup +333.3 ps and hold +158.4 ps at SS, +540.3 and +57.6 ps at FF; whole design -40.2 ps setup at SS (an input path of the top) and -0.1 ps hold at FF: **not met** | `scripts/flat_timing.tcl` on both sign-off runs |
 | Insertion at most 595 ps, skew 100 ps | tile alone after the ECO: 295.5 ps mean arrival, 110.2 ps skew at SS: **not met**; flat with the top not measured | tile sign-off run |
 | SLVT at most 35% of cells | 0.58% of 103,685 tile cells after the ECO | `scripts/vt_mix.py` |
-| Hold buffers under 10% of cell area | tile after the ECO 5.32% (10,481 buffers, 764.3 um2); top not measured | `scripts/hold_buffers.py` |
-| Static IR drop 3% (1% tile, 2% top) | tile 0.80% (5.6 mV); top and the sum not measured | tile sign-off run |
+| Hold buffers under 10% of cell area | tile after the ECO 5.32% (10,481 buffers, 764.3 um2); top 3.49% (1,978 buffers, 144.2 um2) | `scripts/hold_buffers.py` |
+| Static IR drop 3% (1% tile, 2% top) | tile 0.80% (5.6 mV); top 7.21% VDD, 7.30% VSS: **not met** | sign-off runs of both levels |
 | Scan chains shift | tile after the ECO: 4 chains of 3,315 or 3,316 flops pass, 0 bits wrong; top: all 26 chains passed on the databases of e9f58fa | `scripts/scan_shift.py` |
 | No control output unknown after reset | 69 control outputs known for 400 cycles after a 6-cycle reset | `scripts/four_state.py` (in CI) |
 | Global route overflow | 0 at both levels | flow logs |
-| DRC, LVS, antennas | tile after the ECO: 0 router violations, signoff DRC 0 and LVS pass, ASAP7 has no antenna rules; top: see below | tile sign-off run |
+| DRC, LVS, antennas | tile after the ECO: 0 router violations, signoff DRC 0 and LVS pass, ASAP7 has no antenna rules; top: 0 router violations, LVS pass, drc not run in this pass | sign-off runs of both levels |
 
 ## Using the repository
 
@@ -97,12 +101,13 @@ something.
   at ten cycles, sign-off's func mode at one) and on hold at FF of 31 south
   link inputs (-14.3 ps), whose 10 to 28 ps of setup slack leaves no room
   for a buffer.
-- The top must be routed on the routed tile's views and signed off whole,
-  and then flat timing, IR across the levels, tap arrivals, insertion and
-  skew measured on the final netlists. Its placement, tree and global route
-  on those views ran at commit bb5b75f without error, but its
-  detailed route (28.4 GB) was stopped by the kernel's out-of-memory killer
-  while the tile's sign-off ran beside it, and was not run again.
+- The top (e20bcef on the ECO tile's views) fails hold at FF (-7.3 ps,
+  5 endpoints), clock slew at TT (71.3 ps on 4 pins), static IR (7.2% and
+  7.3% against 2%, fed at 20 pin shapes on M9) and the levels check; its drc
+  was not run in this pass, nor the scan shift of its chains on this
+  database. Flat timing misses -40.2 ps of setup at SS on the top's input
+  in_valid and -0.1 ps of hold at FF; the flat insertion and skew report was
+  not finished.
 - The routed tile alone has 111 ps of clock skew against the 100 ps limit.
 - The tile is 86,258 logic cells against the 78,000 that the size check allows.
 - The bench takes 26.5 to 30.3 s, but once 39.7 s while the machine's load
