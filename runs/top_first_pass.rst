@@ -47,8 +47,9 @@ Result
   u_ingress.skid_data[38], whose input delay the constraints place at the
   flat mean clock arrival, which the tiles' flops set later than the top's
   own; and at FF by -0.1 ps of hold.
-- The flat clock report (insertion and skew) was started and had not ended
-  when this record was written. The scan shift of the top's chains was not
-  run on this database.
+- Flat clock report at SS: insertion 641.8 ps (limit 595) at
+  u_tile_2_0/state_addr_q[7], skew 143.8 ps (limit 100), the earliest flop
+  at 498.1 ps in u_collect. The scan shift of the top's chains was not run
+  on this database.
 
 .. image:: top_routed.png

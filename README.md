@@ -52,7 +52,7 @@ commit ba7c3d2, unless the table says otherwise.
 | Top outline | 502.956 x 671.760 um die, 337,865.7 um2 (two columns of three tiles), fixed at RTL freeze | top floorplan |
 | Tap arrivals within 10 ps | 5.51 ps at SS, 4.61 ps at FF (top of e20bcef at global route) | `scripts/tap_report.tcl` |
 | Flat timing of both levels at SS and FF | tile-to-tile paths met: setup +333.3 ps and hold +158.4 ps at SS, +540.3 and +57.6 ps at FF; whole design -40.2 ps setup at SS (an input path of the top) and -0.1 ps hold at FF: **not met** | `scripts/flat_timing.tcl` on both sign-off runs |
-| Insertion at most 595 ps, skew 100 ps | tile alone after the ECO: 295.5 ps mean arrival, 110.2 ps skew at SS: **not met**; flat with the top not measured | tile sign-off run |
+| Insertion at most 595 ps, skew 100 ps | flat at SS (top of e20bcef): insertion 641.8 ps, skew 143.8 ps: **not met**; tile alone after the ECO 295.5 ps mean arrival, 110.2 ps skew | `scripts/clock_report.tcl`; tile sign-off run |
 | SLVT at most 35% of cells | 0.58% of 103,685 tile cells after the ECO | `scripts/vt_mix.py` |
 | Hold buffers under 10% of cell area | tile after the ECO 5.32% (10,481 buffers, 764.3 um2); top 3.49% (1,978 buffers, 144.2 um2) | `scripts/hold_buffers.py` |
 | Static IR drop 3% (1% tile, 2% top) | tile 0.80% (5.6 mV); top 7.21% VDD, 7.30% VSS: **not met** | sign-off runs of both levels |
@@ -106,8 +106,8 @@ something.
   7.3% against 2%, fed at 20 pin shapes on M9) and the levels check; its drc
   was not run in this pass, nor the scan shift of its chains on this
   database. Flat timing misses -40.2 ps of setup at SS on the top's input
-  in_valid and -0.1 ps of hold at FF; the flat insertion and skew report was
-  not finished.
+  in_valid and -0.1 ps of hold at FF. Flat insertion is 641.8 ps (limit
+  595) and skew 143.8 ps (limit 100).
 - The routed tile alone has 111 ps of clock skew against the 100 ps limit.
 - The tile is 86,258 logic cells against the 78,000 that the size check allows.
 - The bench takes 26.5 to 30.3 s, but once 39.7 s while the machine's load
