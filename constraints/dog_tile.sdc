@@ -24,15 +24,16 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
     # Hold scan_en at its mode's value: 0 in func, 1 in shift.
     set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
 } else {
-    # Give the scan ports ten functional cycles in the flow. They only change
-    # at the 10 ns shift clock, and scan_en reaches every flop, so a one-cycle
-    # check would build fast paths that are never used. Hold stays on the
-    # launch edge. Sign-off times them in each mode by case analysis instead.
+    # Give the scan inputs ten functional cycles in the flow. They only
+    # change at the 10 ns shift clock, and scan_en reaches every flop, so a
+    # one-cycle check would build fast paths that are never used. Hold stays
+    # on the launch edge. Sign-off times them in each mode by case analysis.
+    # The scan outputs keep one cycle, because in func the last flop of each
+    # chain is a functional register and sign-off times its path to scan_out
+    # at the core clock.
     set scan_inputs [get_ports {scan_en scan_in[*]}]
     set_multicycle_path -setup 10 -from $scan_inputs
     set_multicycle_path -hold 9 -from $scan_inputs
-    set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
-    set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
 
     # Give the scan flops' SI pins the same ten cycles. SI is selected only
     # while scan_en is 1, which happens only in shift at 10 ns. Timed at
