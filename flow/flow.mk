@@ -72,10 +72,15 @@ tile-place: tile-synth
 		--run "$(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_floorplan clean_place" \
 		--run "$(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan do-place"
 
+# Build the tile's tree of SLVT buffers. An LVT tree put the latest flop
+# about 350 ps behind the clock pin, which with the top's H-tree left 642 ps
+# of insertion against the 595 ps limit.
+TILE_CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+
 tile-cts: tile-place
 	@$(STAGE) build/dog_tile/cts.stamp --inputs $(TILE_CTS_INPUTS) \
 		--run "$(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_cts clean_route" \
-		--run "$(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts"
+		--run "$(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_BUF_LIST='$(TILE_CLOCK_BUFFERS)' do-cts"
 
 tile-grt: tile-cts
 	@$(STAGE) build/dog_tile/grt.stamp --inputs $(TILE_GRT_INPUTS) \

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
         lappend registers $inst
     }
 }
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set number 0
 foreach entry $sram_clock_pins {
     lassign $entry pin original
