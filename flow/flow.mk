@@ -51,7 +51,7 @@ TILE_FINAL_INPUTS = build/dog_tile/eco.stamp $(TILE_ECO_INPUTS)
 # (4_cts), since the placed tile has no tree behind its clock pin.
 TILE_VIEW_SOURCE ?= 6_final
 TILE_VIEW_STAGE = $(or $(if $(filter 3_place,$(TILE_VIEW_SOURCE)),place),$(if $(filter 4_cts,$(TILE_VIEW_SOURCE)),cts),final)
-TILE_VIEW_INPUTS = build/dog_tile/$(TILE_VIEW_STAGE).stamp $(TILE_PLACE_INPUTS)
+TILE_VIEW_INPUTS = build/dog_tile/$(TILE_VIEW_STAGE).stamp scripts/tile_clock_mean.tcl $(TILE_PLACE_INPUTS)
 
 # Top inputs by stage
 TOP_SYNTH_INPUTS = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) build/dog_tile/views.stamp \
@@ -121,8 +121,18 @@ tile-final: tile-eco
 TILE_ABSTRACT = $(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=
 TILE_VIEW = sed '1s/^library (dog_tile)/library (dog_tile_$(1))/' $(TILE_RESULTS)/dog_tile_typ.lib > $(TILE_RESULTS)/dog_tile_$(1).lib
 
+# The routed tile's mean clock arrival goes beside the views, for the top's
+# clock balance. Views from an earlier stage come without it.
+TILE_CLOCK_MEAN = $(TILE_RESULTS)/dog_tile_clock_mean.txt
+TILE_CLOCK_MEAN_RUN = $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),$(TILE_ORFS) CORNERS= run \
+	RUN_SCRIPT=scripts/tile_clock_mean.tcl RUN_LOG_NAME_STEM=tile_clock_mean \
+	CLOCK_MEAN_DB=$(TILE_RESULTS)/6_final.odb CLOCK_MEAN_SPEF=$(TILE_RESULTS)/6_final.spef \
+	CLOCK_MEAN_OUT=$(TILE_CLOCK_MEAN),true)
+
 tile-views: tile-$(TILE_VIEW_STAGE)
 	@$(STAGE) build/dog_tile/views.stamp --inputs $(TILE_VIEW_INPUTS) \
+		--run "rm -f $(TILE_CLOCK_MEAN)" \
+		--run "$(TILE_CLOCK_MEAN_RUN)" \
 		--run "$(TILE_ABSTRACT) CORNER=WC do-generate_abstract" \
 		--run "$(call TILE_VIEW,slow)" \
 		--run "$(TILE_ABSTRACT) CORNER=BC do-generate_abstract" \

@@ -45,8 +45,25 @@ foreach kind {min max} {
 }
 lassign $latency tile_min tile_max
 set tile_insertion [expr {$tile_min > 0 ? ($tile_min + $tile_max) / 2 : 0.0}]
-puts [format "clock balance: tile view %s, insertion %.1f to %.1f ps, %.1f ps counted" \
-    [file tail $tile_view] $tile_min $tile_max $tile_insertion]
+puts [format "clock balance: tile view %s, insertion %.1f to %.1f ps" \
+    [file tail $tile_view] $tile_min $tile_max]
+
+# Take the routed tile's mean register arrival where the views have it
+# Port budgets and flat timing count from the mean arrival, which lay about
+# 40 ps after the midpoint of the view's earliest and latest flop.
+set mean_file [file join [file dirname $tile_view] dog_tile_clock_mean.txt]
+if {[file exists $mean_file]} {
+    set channel [open $mean_file]
+    set tile_insertion [lindex [lsearch -inline -not -glob [split [read $channel] "\n"] "#*"] 0]
+    close $channel
+    if {![string is double -strict $tile_insertion]} {
+        error "clock balance: $mean_file holds no number"
+    }
+    puts [format "clock balance: tile mean register arrival %.1f ps counted, from %s" \
+        $tile_insertion [file tail $mean_file]]
+} else {
+    puts [format "clock balance: no routed tile mean, the view's midpoint %.1f ps counted" $tile_insertion]
+}
 
 # Measure taps and flops after a trial global route
 # The placement estimate does not see the tree's double-width wires and puts

@@ -49,8 +49,10 @@ export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 # The H-tree to the tile taps is built by script. The tree builder runs only
 # on clk_top, the top's own flops, because without -clk_nets it would buffer
 # the H-tree's trunk again. Its clock net repair is left out, because it
-# would try to buffer the H-tree's long arms, which are dont_touch.
-export HTREE_BUFFER = BUFx16f_ASAP7_75t_L
+# would try to buffer the H-tree's long arms, which are dont_touch. The
+# H-tree's buffers are SLVT, as are the tile's tree buffers, to keep flat
+# insertion under the specification's 595 ps.
+export HTREE_BUFFER = BUFx16f_ASAP7_75t_SL
 export HTREE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = flow/dog_filter/htree.tcl
 # CTS_ARGS replaces the flow's cluster settings, so they are given as flags,
