@@ -43,7 +43,8 @@ TILE_CTS_INPUTS = build/dog_tile/place.stamp flow/common/sram_clock_detach.tcl \
 	flow/common/post_cts.tcl $(TILE_PLACE_INPUTS)
 TILE_GRT_INPUTS = build/dog_tile/cts.stamp flow/common/post_grt.tcl $(TILE_CTS_INPUTS)
 TILE_ROUTE_INPUTS = build/dog_tile/grt.stamp $(TILE_GRT_INPUTS)
-TILE_ECO_REPAIR_INPUTS = build/dog_tile/route.stamp flow/eco/eco_repair.tcl $(TILE_ROUTE_INPUTS)
+TILE_ECO_REPAIR_INPUTS = build/dog_tile/route.stamp flow/eco/eco_repair.tcl flow/eco/hold_chains.tcl \
+	$(TILE_ROUTE_INPUTS)
 TILE_ECO_INPUTS = build/dog_tile/eco_repair.stamp flow/eco/eco_route.tcl $(TILE_ECO_REPAIR_INPUTS)
 TILE_FINAL_INPUTS = build/dog_tile/eco.stamp $(TILE_ECO_INPUTS)
 # The views come from the routed tile. CI takes them from the placed tile

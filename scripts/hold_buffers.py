@@ -8,10 +8,11 @@ import sys
 import odb
 
 # The resizer names every buffer that hold repair inserts holdN (RSZ-0032
-# counts them in the flow log), and the routed tile's ECO stage names its
-# hold buffers eco_hold_N. Other buffers are rebufferN, splitN, cloneN,
+# counts them in the flow log), the routed tile's ECO stage names its hold
+# buffers eco_hold_N and the top's chains after global routing
+# hold_chain_N. Other buffers are rebufferN, splitN, cloneN,
 # inputN, outputN or belong to the clock tree.
-HOLD_NAME = re.compile(r"(hold|eco_hold_)\d+$")
+HOLD_NAME = re.compile(r"(hold|eco_hold_|hold_chain_)\d+$")
 BUFFER_MASTER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_(L|R|SL|SRAM)$")
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 

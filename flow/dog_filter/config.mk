@@ -82,6 +82,7 @@ export SETUP_SLACK_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/dog_filter/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/dog_filter/post_grt.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/dog_filter/final_rc.tcl

@@ -374,110 +374,8 @@ report_worst_slack -min
 # The resizer's hold repair does not serve here: nets that it splits keep
 # their extracted parasitics in the timer, so its buffers showed no gain
 # (831 buffers, worst hold unchanged at -45.1 ps, then all taken back).
-# Instead every endpoint under the margin gets a chain of buffers at its
-# pin, as many as its slack asks for at a delay per buffer read low for the
-# fast corner, and no more than its setup slack allows at a delay per
-# buffer read high for the slow one. Sign-off on the routed result judges
-# the outcome; the timer here cannot.
-#
-# Where the endpoint's setup slack leaves no room, the chain goes on an
-# earlier input pin of the short path whose own setup slack does. A link
-# input's register shares its D pin with the 96-bit load enable, whose long
-# path set the endpoint's setup slack, while the data input of its mux had
-# room to spare.
-set hold_buffer BUFx2_ASAP7_75t_L
-set hold_step_fast 9.0
-set hold_step_slow 30.0
-set hold_chain_max 6
-set hold_ends 0
-set hold_buffers 0
-set hold_short {}
-
-# Buffers that the setup slack through a pin leaves room for
-proc hold_room {pin} {
-    set setup [get_property $pin slack_max]
-    if {![string is double -strict $setup] || abs($setup) > 1e6} {
-        return $::hold_chain_max
-    }
-    return [expr {max(int(floor(($setup - $::eco_setup_margin) / $::hold_step_slow)), 0)}]
-}
-
-# Input pins of the short path, nearest the endpoint first
-proc hold_path_inputs {path_end} {
-    set pins {}
-    foreach point [lreverse [get_property $path_end points]] {
-        set pin [get_property $point pin]
-        if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
-            continue
-        }
-        if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} {
-            continue
-        }
-        lappend pins $pin
-    }
-    return $pins
-}
-
-# Collect the endpoints under the margin
-set ends {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
-                      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [get_property $path_end endpoint]
-    if {[$pin is_top_level_port]} {
-        lappend hold_short "[get_full_name $pin] (port)"
-        continue
-    }
-    lappend ends [list $pin [get_property $path_end slack] [hold_path_inputs $path_end]]
-}
-
-# Put a chain on each endpoint, or on an earlier pin of its short path
-set moved_ends 0
-set buffered [dict create]
-foreach entry $ends {
-    lassign $entry pin slack path_inputs
-    set want [expr {int(ceil(($eco_hold_margin - $slack) / $hold_step_fast))}]
-    set want [expr {min($want, $hold_chain_max)}]
-    set target $pin
-    set count [expr {min($want, [hold_room $pin])}]
-    if {$count < $want} {
-        foreach candidate $path_inputs {
-            set room [expr {min($want, [hold_room $candidate])}]
-            if {$room > $count} {
-                set target $candidate
-                set count $room
-            }
-            if {$count == $want} {
-                break
-            }
-        }
-    }
-    if {$count < 1} {
-        lappend hold_short [format "%s (hold %.1f ps, setup %s ps)" [get_full_name $pin] $slack \
-            [get_property $pin slack_max]]
-        continue
-    }
-    # Skip a pin that an earlier endpoint's chain already delays
-    set target_name [get_full_name $target]
-    if {[dict exists $buffered $target_name]} {
-        continue
-    }
-    dict set buffered $target_name $count
-    if {$target ne $pin} {
-        incr moved_ends
-    }
-    incr hold_ends
-    for {set step 0} {$step < $count} {incr step} {
-        insert_buffer -net [get_nets -of_objects $target] -load_pins [list $target] \
-            -buffer_cell $hold_buffer -buffer_name eco_hold_$hold_buffers \
-            -net_name eco_hold_net_$hold_buffers
-        incr hold_buffers
-    }
-}
-puts "eco: $hold_buffers hold buffers at $hold_ends endpoints, $moved_ends of them on an earlier pin"
-puts "eco: [llength $hold_short] endpoints under the hold margin left without a buffer"
-foreach line $hold_short {
-    puts "eco:   $line"
-}
+source [file join [file dirname [info script]] hold_chains.tcl]
+hold_chains::repair $eco_hold_margin $eco_setup_margin eco_hold
 puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min
