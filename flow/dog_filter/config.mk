@@ -58,9 +58,11 @@ export PRE_CTS_TCL = flow/dog_filter/htree.tcl
 # CTS_ARGS replaces the flow's cluster settings, so they are given as flags,
 # the tile's values. Without them one leaf net of the routed top spanned
 # 160 um, and five of its clock pins read up to 139 ps of slew at TT against
-# 60 ps.
+# 60 ps. The leaves take the tile's SLVT buffers: on the tile they kept
+# every clock pin's slew under 60 ps at SS but one.
 export CTS_ARGS = -clk_nets clk_top -sink_clustering_enable -sink_clustering_size 20 \
-	-sink_clustering_max_diameter 25 -distance_between_buffers 50
+	-sink_clustering_max_diameter 25 -distance_between_buffers 50 \
+	-buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/dog_filter/clock_balance.tcl
 # Repair margins
