@@ -33,10 +33,12 @@ odb::dbBlockage_create $block $llx $lly $urx $ury
 
 # Split the rows at the keep-out
 # The tap inserter ignores placement blockages, so rows that cross the
-# keep-out are cut into a west and an east part before taps go in.
+# keep-out are cut into a west and an east part before taps go in. The rows
+# that only touch it are cut too, because their outer rail there lies in the
+# M1 blockage, and a cell under it would have no supply.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $ury || [$box yMax] <= $lly} {
+    if {[$box yMin] > $ury || [$box yMax] < $lly} {
         continue
     }
     set site [$row getSite]
