@@ -32,3 +32,15 @@ TAP_REPORT = $(TOP_ORFS) run RUN_SCRIPT=scripts/tap_report.tcl CORNERS= TAP_DB=$
 top-taps: top-grt
 	$(TAP_REPORT) TAP_CORNER=WC RUN_LOG_NAME_STEM=tap_report_slow
 	$(TAP_REPORT) TAP_CORNER=BC RUN_LOG_NAME_STEM=tap_report_fast
+
+# Drop estimate of the top grid on the placed top, for each feed
+TOP_BUMPS = build/dog_filter/bumps.csv
+TOP_BUMP_POINTS = build/dog_filter/bump_points.csv
+IR_FEEDS ?= pins pads
+IR_ESTIMATE = $(TOP_ORFS) run RUN_SCRIPT=scripts/ir_estimate.tcl CORNERS= IR_DB=$(TOP_RESULTS)/3_place.odb \
+	IR_BUMPS=$(TOP_BUMPS) IR_POINTS=$(TOP_BUMP_POINTS) TILE_TYPICAL_LIB=$(TILE_RESULTS)/dog_tile_typical.lib
+
+.PHONY: top-ir-estimate
+
+top-ir-estimate: top-place
+	$(foreach feed,$(IR_FEEDS),$(IR_ESTIMATE) IR_FEED=$(feed) IR_OUT=build/dog_filter/ir_$(feed) RUN_LOG_NAME_STEM=ir_estimate_$(feed) &&) true
