@@ -57,7 +57,7 @@ TILE_VIEW_INPUTS = build/dog_tile/$(TILE_VIEW_STAGE).stamp $(TILE_PLACE_INPUTS)
 TOP_SYNTH_INPUTS = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) build/dog_tile/views.stamp \
 	constraints/dog_filter.sdc flow/dog_filter/config.mk $(COMMON_HOOKS)
 TOP_PLACE_INPUTS = build/dog_filter/synth.stamp flow/dog_filter/pins.tcl flow/dog_filter/macros.tcl \
-	flow/dog_filter/pdn.tcl flow/top_floorplan.py $(TOP_SYNTH_INPUTS)
+	flow/dog_filter/pdn.tcl flow/dog_filter/pdn_clean.tcl flow/top_floorplan.py $(TOP_SYNTH_INPUTS)
 
 .PHONY: tile-synth tile-place tile-cts tile-grt tile-route tile-eco-repair tile-eco tile-final tile-views top-synth top-place
 

@@ -37,6 +37,7 @@ export MACRO_PLACEMENT_TCL = flow/dog_filter/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = flow/dog_filter/pdn.tcl
+export POST_PDN_TCL = flow/dog_filter/pdn_clean.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 1
 
