@@ -20,6 +20,8 @@ help:
 	@echo "make tile-place       tile flow through placement"
 	@echo "make tile-grt         tile global route"
 	@echo "make top-place        top flow through placement"
+	@echo "make top-bumps        bump feed points of the top for sign-off"
+	@echo "make top-ir-estimate  drop estimate of the top grid on the placed top"
 	@echo "make early            early sign-off of both levels"
 	@echo "make scan-check       shift every scan chain of both levels"
 	@echo "make four-state-check reset from unknown state, control outputs known"
@@ -64,7 +66,7 @@ early: tile-place top-synth
 .PHONY: signoff
 signoff:
 	status=0; \
-	$(MAKE) tile-views top-route || status=1; \
+	$(MAKE) tile-views top-route top-bumps || status=1; \
 	$(SIGNOFF) run $(TILE_CFG) -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run $(TOP_CFG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k top-taps scan-check four-state-check metrics || status=1; \

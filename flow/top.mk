@@ -33,14 +33,22 @@ top-taps: top-grt
 	$(TAP_REPORT) TAP_CORNER=WC RUN_LOG_NAME_STEM=tap_report_slow
 	$(TAP_REPORT) TAP_CORNER=BC RUN_LOG_NAME_STEM=tap_report_fast
 
-# Drop estimate of the top grid on the placed top, for each feed
+# Bump feed points for sign-off, from the placed top's M8 and M9 straps
 TOP_BUMPS = build/dog_filter/bumps.csv
 TOP_BUMP_POINTS = build/dog_filter/bump_points.csv
-IR_FEEDS ?= pins pads
+
+.PHONY: top-bumps top-ir-estimate
+
+top-bumps: top-place
+	$(OPENROAD) -python -exit -no_splash scripts/bump_sources.py --odb $(TOP_RESULTS)/3_place.odb \
+		--bumps $(TOP_BUMPS) --toml $(TOP_CFG) --points $(TOP_BUMP_POINTS)
+
+# Drop estimate of the top grid on the placed top, for each feed
+# The feeds are pins (the M9 block pins), pads (each bump's 16 um pad) and
+# points (the sign-off feed points).
+IR_FEEDS ?= pads points
 IR_ESTIMATE = $(TOP_ORFS) run RUN_SCRIPT=scripts/ir_estimate.tcl CORNERS= IR_DB=$(TOP_RESULTS)/3_place.odb \
 	IR_BUMPS=$(TOP_BUMPS) IR_POINTS=$(TOP_BUMP_POINTS) TILE_TYPICAL_LIB=$(TILE_RESULTS)/dog_tile_typical.lib
 
-.PHONY: top-ir-estimate
-
-top-ir-estimate: top-place
+top-ir-estimate: top-bumps
 	$(foreach feed,$(IR_FEEDS),$(IR_ESTIMATE) IR_FEED=$(feed) IR_OUT=build/dog_filter/ir_$(feed) RUN_LOG_NAME_STEM=ir_estimate_$(feed) &&) true
