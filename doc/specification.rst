@@ -1002,6 +1002,131 @@ as each rail's bumps on a 50 um grid with a 16 um pad. That gives about 98
 bumps per rail over the die and about 6.5 mA per bump at 0.63 V. The tile's
 grid is its M1 and M2 rails and its M5 straps, which are its block pins.
 
+Top grid
+--------
+
+On the six-tile die the floorplan script places 130 bumps of each rail,
+centred on the die, with the VSS grid offset from the VDD grid by 25 um in x
+and y. At the typical corner (0.70 V) and about 0.51 W that is 5.6 mA per
+bump. pdngen builds the grid from the script's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Layer
+     - Straps (width, pitch of each net)
+     - Placement
+   * - M9
+     - 2.5 um, 7.143 um (a seventh of the bump pitch), vertical
+     - a VDD strap under every VDD bump column and a VSS strap under every
+       VSS column, so each bump lands on three straps of its rail
+   * - M8
+     - 2.0 um, 7.107 um (a 31st of the tile row pitch)
+     - a VDD and a VSS strap 1.78 um below and above the mid-height of
+       every tile row
+   * - M7
+     - 0.544 um, 10.8 um in the spine and channels, 5.4 um over the tiles
+     -
+   * - M6
+     - 0.288 um, 5.4 um in the spine and channels; over each tile only a
+       band of eight straps of each net at 0.72 um
+     - the band is centred on the tile's mid-height and leaves M6 free
+       round the tile's clock pin
+   * - M5
+     - 0.12 um, 4.32 um in the spine and channels
+     - over the tiles, the tiles' own straps (their block pins)
+   * - M1, M2
+     - rails of the standard cell rows
+     - spine and channels
+
+The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias one of
+0.114 um, because pdngen's default arrays break the deck's via spacing. The
+M9 straps are the block pins.
+
+The tile band follows from the way the drop analysis treats a hardened block.
+OpenROAD's analysis, whose figures for the first grid match sign-off's to 0.01
+points, does not spread a tile's current over its area: it draws the whole
+current at the centre of each of the tile's supply pin shapes. The tile's pins
+are full-height M5 straps, so each tile's 109 mA per rail enters the top grid
+along one line at the tile's mid-height. The band gives every pin centre, but
+those beside the clock pin, V5 vias within 0.4 um, the M7 straps over the tile
+carry the current up, and the M8 pair above the band takes it to the mesh. The
+first grid had M6 every 10.8 um, M7 every 21.6 um and M8 and M9 every 25 um
+(1.6 um wide) at the same widths over the tiles and the spine. Sign-off fed it
+over its M9 pins and read 7.21% on VDD and 7.30% on VSS.
+
+Sign-off feeds the top at its ``[power] sources``: the crossings of each
+rail's M9 and M8 straps under that rail's bump pads, six per bump and 780
+per rail. ``make top-bumps`` finds them in the placed top and writes them
+into the sign-off configuration, and ``make signoff`` runs it first.
+
+The table gives OpenROAD's drop estimate for the placed top (``make
+top-ir-estimate``), not a sign-off figure. It takes each tile at 76.5 mW
+(the tile's own sign-off run), the top's cells at their default switching
+activity (50 mW in all), the platform's resistances for M1 to M7 and the
+vias, and 0.01 kohm/um at minimum width (0.4 ohm a square) for M8 and M9,
+as sign-off does. The pin feed puts a source at every node of the M9 straps,
+the pad feed at every M9 node under each 16 um pad, and the point feed at
+sign-off's points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Grid and feed
+     - VDD
+     - VSS
+     - Worst place
+   * - First grid, M9 pins
+     - 7.21%
+     - 7.31%
+     - mid-height of the tiles
+   * - First grid, bump pads
+     - 9.50%
+     - 9.40%
+     - mid-height of the tiles
+   * - Present grid, M9 pins
+     - 0.78%
+     - 0.74%
+     - spine cells
+   * - Present grid, bump pads
+     - 1.11%
+     - 1.06%
+     - mid-height of the top tile row (VDD) and the bottom one (VSS)
+   * - Present grid, sign-off points
+     - 1.17%
+     - 1.16%
+     - mid-height of the top tile row (VDD) and the bottom one (VSS)
+
+With the bump grid shifted by -8, 8 or 17 um in y, the pad estimate of an
+earlier placement of the same grid stayed between 1.10% and 1.16%, so it
+does not rest on where the bump rows fall against the tile rows. It rises with the top's cell power, which sign-off takes from
+the workload: the spine's cells read up to 1.0% with the bump feed.
+
+The power straps take the following share of the routing tracks on M6 and
+M7, counting each strap with the 72 nm spacing on either side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layer
+     - Spine and channels
+     - Over a tile
+   * - M6, first grid
+     - 8%
+     - 8%
+   * - M6, present grid
+     - 17%
+     - 2% (the band is 5.8 um tall)
+   * - M7, first grid
+     - 7%
+     - 7%
+   * - M7, present grid
+     - 13%
+     - 27%
+
 Size
 ====
 

@@ -206,6 +206,17 @@ the stage does not give yet.
      - 0 (router); drc not run
      - 4,130
      - Top on the ECO tile's views
+   * - Top power grid on the bump feed
+     - d8f8098
+     - top
+     - placement, drop estimate 1.17% VDD, 1.16% VSS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Top power grid and bump feed
 
 Other records: Update lane: area and timing rework (unplaced
 estimates), Mutants at the first passing bench (the survivors, with later

@@ -55,7 +55,7 @@ commit ba7c3d2, unless the table says otherwise.
 | Insertion at most 595 ps, skew 100 ps | flat at SS (top of e20bcef): insertion 641.8 ps, skew 143.8 ps: **not met**; tile alone after the ECO 295.5 ps mean arrival, 110.2 ps skew | `scripts/clock_report.tcl`; tile sign-off run |
 | SLVT at most 35% of cells | 0.58% of 103,685 tile cells after the ECO | `scripts/vt_mix.py` |
 | Hold buffers under 10% of cell area | tile after the ECO 5.32% (10,481 buffers, 764.3 um2); top 3.49% (1,978 buffers, 144.2 um2) | `scripts/hold_buffers.py` |
-| Static IR drop 3% (1% tile, 2% top) | tile 0.80% (5.6 mV); top 7.21% VDD, 7.30% VSS: **not met** | sign-off runs of both levels |
+| Static IR drop 3% (1% tile, 2% top) | tile 0.80% (5.6 mV); top 7.21% VDD, 7.30% VSS on the first grid: **not met**; reworked grid 1.17% VDD, 1.16% VSS at the bump feed (estimate) | sign-off runs of both levels; the reworked grid by OpenROAD on the placed top, not signed off |
 | Scan chains shift | tile after the ECO: 4 chains of 3,315 or 3,316 flops pass, 0 bits wrong; top: all 26 chains passed on the databases of e9f58fa | `scripts/scan_shift.py` |
 | No control output unknown after reset | 69 control outputs known for 400 cycles after a 6-cycle reset | `scripts/four_state.py` (in CI) |
 | Global route overflow | 0 at both levels | flow logs |
@@ -76,6 +76,7 @@ model` also needs the Debian package `rumur`.
 | `make model` | runs the Murphi models of the links and the bank unit (outside CI) |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-eco-repair`, `tile-eco`, `tile-final`, `tile-views` | the tile flow by stage, with the ECO on the routed tile before the final report; a stage reruns when the content of its inputs, or its command, changes |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-taps` | the top flow by stage and the tap report |
+| `make top-bumps`, `top-ir-estimate` | the bump feed points of the top's sign-off, and the drop estimate of the top grid on the placed top |
 | `make scan-check`, `four-state-check`, `metrics` | scan shift through every chain, the four-state reset simulation, and utilization, hold-buffer, Vt, clock, IR and flat timing scripts |
 
 Keep `FLOW_CORES` (4) and `ROUTE_CORES` (8, the tile's detailed route) the same
