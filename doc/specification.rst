@@ -728,7 +728,9 @@ rows 1 and 2 in the channel between them. The south arm ends at the tap
 buffer of row 0 and a balance buffer of the same cell in the south edge
 channel, so both arms carry the same load. Each tap buffer drives a straight
 arm over its tile to the clock pin. Every level uses the same buffer cell
-(BUFx16f), so the taps match at all corners. Buffers stand only in the spine
+(the SLVT BUFx16f), so the taps match at all corners. The tiles' trees and the
+top's leaf trees are also built from SLVT buffers (BUFx4, BUFx8 and BUFx12f),
+which keeps the flat insertion delay inside its budget. Buffers stand only in the spine
 and in the channels, never over a tile, and are placed fixed.
 
 .. list-table::
@@ -768,8 +770,9 @@ tree + tile tree) x 1.05 at most 575 ps, for example a top tree of 270 ps and a
 tile tree of 275 ps, which gives 572 ps. The remaining 20 ps are kept for the
 difference between these estimates and the extracted tree. Skew must stay
 within 100 ps. Skew inside a tile is held to 70 ps, and with the 10 ps tap
-spread the tiles stay within 80 ps. The top's registers are balanced into the
-tiles' arrival window, so they add nothing to that spread.
+spread the tiles stay within 80 ps. The top's registers are balanced to the tap
+arrival plus the routed tile's mean register arrival at SS, which the tile's
+view stage writes beside its timing views.
 
 Floorplan
 =========

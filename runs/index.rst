@@ -217,6 +217,28 @@ the stage does not give yet.
      - --
      - --
      - Top power grid and bump feed
+   * - Rebuild from an empty build, tile
+     - f9811f1
+     - tile
+     - ECO, route again, views, whole sign-off (SIGNOFF OPEN on size)
+     - +3.0 (sign-off, SS)
+     - 0.0
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 13,986 (54.5%)
+     - Both levels rebuilt from an empty build
+   * - Rebuild from an empty build, top
+     - 9caa346 (tile views of f9811f1)
+     - top
+     - detailed route, sign-off but drc
+     - +6.7 (sign-off, SS)
+     - 0.0
+     - +0.6 (sign-off, FF)
+     - 0
+     - 0 (router); drc not finished
+     - 3,953
+     - Both levels rebuilt from an empty build
 
 Other records: Update lane: area and timing rework (unplaced
 estimates), Mutants at the first passing bench (the survivors, with later

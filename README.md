@@ -12,54 +12,52 @@ the measurement stream, sequences the frame and collects the posterior grid.
 
 ![Routed tile](runs/tile_routed.png)
 
-The picture shows the routed tile after the ECO stage, commit 616a451 (206.1 x 209.5 um): the
-SRAM columns at the west edge, in the middle and at the east side, each with
-its state macro below a 29 um gap and its accumulator above it, and the
-logic regions between them. Pictures of the tile after its tree and of the
-placed top are in runs/.
+The picture shows the routed tile of commit f9811f1 after its ECO stage
+(206.1 x 209.5 um): the SRAM columns at the west edge, in the middle and at
+the east side, each with its state macro below a 29 um gap and its
+accumulator above it, and the logic regions between them. Pictures of the
+tile after its tree, of the placed top and of the routed top are in runs/.
 
 ## Status
 
 The RTL is frozen at commit 624cf2a, with the outlines in the specification's
 section RTL freeze. CI runs the coverage check from there on.
 
-The design is not signed off. The tile is routed, repaired by a scripted ECO
-stage on its routed database and routed again (0 router violations), has its
-GDS and views, and has had a whole sign-off run after the ECO: it meets
-setup at SS and the clock and electrical checks, and is open on two slack
-items and its size (run record Tile ECO on the routed database). The top, built again
-on the ECO tile's views at commit e20bcef, is routed (0 violations) and
-signed off with every check but drc: 23 pass, and it fails hold at FF
-(-7.3 ps, 5 endpoints), clock slew (4 pins), IR (7.2%) and the levels check
-(run record Top on the ECO tile's views). Flat timing of both levels meets
-on every tile-to-tile path.
+The design is not signed off. Both levels were rebuilt from an empty build
+folder (run record Both levels rebuilt from an empty build): the tile at
+commit f9811f1, routed, repaired by its scripted ECO stage and routed again,
+and the top at commit 9caa346 on that tile's views, routed with 0 router
+violations. The tile's whole sign-off run reads SIGNOFF OPEN: every check
+passes but size. The top's sign-off, run with every check but drc, passes
+slack, IR, LVS and the rest, and is open on the clock slew of two pins and
+on the levels check, which needs a tile run that says PASS. The top's drc
+had not ended when these figures were taken.
 
-The tile figures come from commit 616a451 (the ECO stage on the routed
-tile of f6bfa75) and its whole sign-off run, and the bench figures from
-commit ba7c3d2, unless the table says otherwise.
+The figures come from those runs (tile f9811f1, top 9caa346) unless the
+table says otherwise, and the bench figures from the tile's sign-off run.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | tile after the ECO, sign-off: register and input paths met at SS; output setup -15.3 ps at SS in func on `scan_out[0]`: **not met**; +47.2 ps at TT, +84.6 ps at FF, shift +9.08 ns | tile sign-off run |
-| Hold at SS and FF | tile after the ECO, sign-off: +27.1 ps at SS, +6.7 ps at TT, -14.3 ps at FF (31 south link inputs): **not met** | tile sign-off run |
+| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | sign-off setup: tile +3.0 ps at SS, +73.0 at TT, +101.7 at FF, shift +9.09 ns; top +6.7 ps at SS, +124.1 at TT, +169.2 at FF | sign-off runs of both levels |
+| Hold at SS and FF | sign-off hold: tile +32.8 ps at SS, +17.2 at TT, +7.3 at FF; top +27.2 ps at SS, +10.3 at TT, +0.6 at FF | sign-off runs of both levels |
 | Frame within 8,000 cycles | 5,582 (workload, two frames), 6,272 (converging motion at the clamp) | `signoff run --only bench` |
-| Bench, bit exact against the model | 8 of 8 runs pass; 26.5 to 30.3 s in all, once 39.7 s at a load near 7 (under 40 s asked) | `signoff run --only bench` (record Bench against the mutant survivors) |
+| Bench, bit exact against the model | 11 of 11 bench items pass in the tile's and the top's sign-off runs | `signoff run` (bench) |
 | Mutants: 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (3 survivors, 2 shown to change no output) | `signoff run --only mutants` |
 | Coverage 90% of lines and branches | 100% of 1,254 lines and 482 branches | `signoff run --only coverage` |
 | Tile cells (planned 52,000, at most 1.5 times) | 86,258 logic cells (93,319 in all) after synthesis: **not met** | `signoff run --only size` |
-| Tile utilization 53% | 52.9% by the floorplan estimate, 55.3% routed | `scripts/utilization.py` |
+| Tile utilization 53% | 52.9% by the floorplan estimate, 54.53% routed (top 79.19% of its core with the tiles as macros) | `scripts/utilization.py` |
 | Tile outline roughly square | 206.064 x 209.520 um die, 43,174.5 um2, fixed at RTL freeze | tile floorplan |
 | Top outline | 502.956 x 671.760 um die, 337,865.7 um2 (two columns of three tiles), fixed at RTL freeze | top floorplan |
-| Tap arrivals within 10 ps | 5.51 ps at SS, 4.61 ps at FF (top of e20bcef at global route) | `scripts/tap_report.tcl` |
-| Flat timing of both levels at SS and FF | tile-to-tile paths met: setup +333.3 ps and hold +158.4 ps at SS, +540.3 and +57.6 ps at FF; whole design -40.2 ps setup at SS (an input path of the top) and -0.1 ps hold at FF: **not met** | `scripts/flat_timing.tcl` on both sign-off runs |
-| Insertion at most 595 ps, skew 100 ps | flat at SS (top of e20bcef): insertion 641.8 ps, skew 143.8 ps: **not met**; tile alone after the ECO 295.5 ps mean arrival, 110.2 ps skew | `scripts/clock_report.tcl`; tile sign-off run |
-| SLVT at most 35% of cells | 0.58% of 103,685 tile cells after the ECO | `scripts/vt_mix.py` |
-| Hold buffers under 10% of cell area | tile after the ECO 5.32% (10,481 buffers, 764.3 um2); top 3.49% (1,978 buffers, 144.2 um2) | `scripts/hold_buffers.py` |
-| Static IR drop 3% (1% tile, 2% top) | tile 0.80% (5.6 mV); top 7.21% VDD, 7.30% VSS on the first grid: **not met**; reworked grid 1.17% VDD, 1.16% VSS at the bump feed (estimate) | sign-off runs of both levels; the reworked grid by OpenROAD on the placed top, not signed off |
-| Scan chains shift | tile after the ECO: 4 chains of 3,315 or 3,316 flops pass, 0 bits wrong; top: all 26 chains passed on the databases of e9f58fa | `scripts/scan_shift.py` |
+| Tap arrivals within 10 ps | 1.56 ps at SS (211.5 to 213.1 ps), 1.71 ps at FF, at global route | `scripts/tap_report.tcl` (`make top-taps`) |
+| Flat timing of both levels at SS and FF | tile-to-tile paths met: setup +348.8 ps and hold +179.4 ps at SS, +541.6 and +77.6 ps at FF; whole design met at FF (+110.3, +6.5 ps) and -17.0 ps setup at SS on the top's input `in_valid`: **not met** | `scripts/flat_timing.tcl` on both sign-off runs |
+| Insertion at most 595 ps, skew 100 ps | flat at SS: insertion 589.0 ps, met; skew 124.2 ps: **not met**; the tile alone spreads its flops over 110.7 ps (sign-off's own skew figure 102.6 ps) | `scripts/clock_report.tcl` |
+| SLVT at most 35% of cells | tile 1.23% of 101,455 cells, top 1.48% of 27,649 | `scripts/vt_mix.py` |
+| Hold buffers under 10% of cell area | tile 4.36% (8,366 buffers, 610.1 um2); top 2.06% (1,118 buffers, 81.5 um2) | `scripts/hold_buffers.py` |
+| Static IR drop 3% (1% tile, 2% top) | tile 0.52% (3.6 mV); top 1.29% (9.0 mV) fed at the bumps, with each tile at its own run's 71.9 mW; added across the levels 1.76% on VDD and 1.73% on VSS | sign-off runs of both levels (the top's power and IR run again on their own); `scripts/ir_levels.py` |
+| Scan chains shift | tile: 4 chains of 3,315 or 3,316 flops pass, 0 bits wrong; top: all 26 chains pass, 0 bits wrong | `scripts/scan_shift.py` |
 | No control output unknown after reset | 69 control outputs known for 400 cycles after a 6-cycle reset | `scripts/four_state.py` (in CI) |
 | Global route overflow | 0 at both levels | flow logs |
-| DRC, LVS, antennas | tile after the ECO: 0 router violations, signoff DRC 0 and LVS pass, ASAP7 has no antenna rules; top: 0 router violations, LVS pass, drc not run in this pass | sign-off runs of both levels |
+| DRC, LVS, antennas | tile: 0 router violations, sign-off DRC 0 and LVS pass; top: 0 router violations, LVS pass, drc not finished when these figures were taken; ASAP7 has no antenna rules | sign-off runs of both levels |
 
 ## Using the repository
 
@@ -97,19 +95,23 @@ something.
 
 ## Open items
 
-- Tile sign-off after the ECO (commit 616a451) is open on output setup
-  to `scan_out[0]` at SS in func (-15.3 ps; the flow times the scan outputs
-  at ten cycles, sign-off's func mode at one) and on hold at FF of 31 south
-  link inputs (-14.3 ps), whose 10 to 28 ps of setup slack leaves no room
-  for a buffer.
-- The top (e20bcef on the ECO tile's views) fails hold at FF (-7.3 ps,
-  5 endpoints), clock slew at TT (71.3 ps on 4 pins), static IR (7.2% and
-  7.3% against 2%, fed at 20 pin shapes on M9) and the levels check; its drc
-  was not run in this pass, nor the scan shift of its chains on this
-  database. Flat timing misses -40.2 ps of setup at SS on the top's input
-  in_valid and -0.1 ps of hold at FF. Flat insertion is 641.8 ps (limit
-  595) and skew 143.8 ps (limit 100).
-- The routed tile alone has 111 ps of clock skew against the 100 ps limit.
+- The top's two reset synchronizer flops read 159.5 ps of clock slew at TT
+  (limit 60 ps): `u_reset.rst_q2` stands 119 um from its leaf buffer. The
+  tile's ECO moves such clock pins to a near leaf; the top has no such
+  step yet.
+- The top's drc was started in a run of its own and had not ended when
+  these figures were taken.
+- The levels check of the top needs a tile sign-off run that says PASS,
+  and the tile is open on size.
+- Flat timing misses -17.0 ps of setup at SS on the top's input `in_valid`,
+  whose input delay counts from a tile register at the flat mean arrival,
+  and flat skew is 124.2 ps against 100 ps: the tile's own tree spreads
+  its flops over 110.7 ps.
+- The tile's `scan_out[0]` path meets with +3.0 ps at SS only: its chain
+  ends on a flop far from the port, because the stitching walk ends
+  wherever its serpentine ends.
+- The top's figures in runs/signoff.csv are still those of commit e20bcef,
+  because its sign-off ran without the record check this time.
 - The tile is 86,258 logic cells against the 78,000 that the size check allows.
 - The bench takes 26.5 to 30.3 s, but once 39.7 s while the machine's load
   rose, close to the 40 s asked.
