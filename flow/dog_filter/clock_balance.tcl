@@ -15,6 +15,97 @@ proc mean_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
+# Hang far clock pins on a near leaf
+# The tree builder's clusters left a few flops up to 150 um from their leaf
+# buffer (u_reset.rst_q2 read 159.5 ps of clock slew at TT in sign-off,
+# against 60). Such a pin moves to the nearest leaf of the top's tree with
+# room, or, with none in reach, to a buffer of its own beside it, driven
+# from the net above its old leaf, so that it stays at the leaves' depth.
+set dbu [$block getDbUnitsPerMicron]
+set far_limit [expr {40 * $dbu}]
+set leaf_reach [expr {30 * $dbu}]
+set leaf_room 24
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+set leaves [dict create]
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_*_clk_top [$net getName]]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    dict set leaves [$net getName] [list $net [inst_centre [$driver getInst]] \
+        [expr {[llength [$net getITerms]] - 1}]]
+}
+set far_pins 0
+set own_leaves 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || ![dict exists $leaves [$net getName]]} {
+        continue
+    }
+    set here [inst_centre $inst]
+    lassign [dict get $leaves [$net getName]] _ leaf_at
+    set distance [manhattan $here $leaf_at]
+    if {$distance <= $far_limit} {
+        continue
+    }
+    set best ""
+    set best_distance $leaf_reach
+    dict for {name entry} $leaves {
+        lassign $entry candidate at sinks
+        if {$sinks >= $leaf_room || $candidate eq $net} {
+            continue
+        }
+        set candidate_distance [manhattan $here $at]
+        if {$candidate_distance < $best_distance} {
+            set best $name
+            set best_distance $candidate_distance
+        }
+    }
+    $clock_pin disconnect
+    if {$best ne ""} {
+        lassign [dict get $leaves $best] target at sinks
+        $clock_pin connect $target
+        dict set leaves $best [list $target $at [expr {$sinks + 1}]]
+        puts [format "clock balance: %s/CLK moved from %s (%.1f um) to %s (%.1f um)" \
+            [$inst getName] [$net getName] [expr {$distance / double($dbu)}] \
+            $best [expr {$best_distance / double($dbu)}]]
+    } else {
+        set leaf_buffer [[$net getFirstOutput] getInst]
+        set parent [[$leaf_buffer findITerm A] getNet]
+        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clock_near_leaf_$own_leaves]
+        set own_net [odb::dbNet_create $block clock_near_leaf_${own_leaves}_net]
+        $own_net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $own_net
+        $clock_pin connect $own_net
+        $buffer setLocation [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]
+        $buffer setPlacementStatus PLACED
+        puts [format "clock balance: %s/CLK moved from %s (%.1f um) to its own leaf %s on %s" \
+            [$inst getName] [$net getName] [expr {$distance / double($dbu)}] \
+            [$buffer getName] [$parent getName]]
+        incr own_leaves
+    }
+    incr far_pins
+}
+puts "clock balance: $far_pins far clock pins moved, $own_leaves of them to a leaf of their own"
+if {$far_pins} {
+    global_connect
+    detailed_placement
+}
+
 # Read the tile's insertion from its slow view
 # A view written before the tile's tree is built has ideal clocks inside, so
 # its arcs start at the tap, and its min_clock_tree_path is 0.
@@ -48,19 +139,37 @@ set tile_insertion [expr {$tile_min > 0 ? ($tile_min + $tile_max) / 2 : 0.0}]
 puts [format "clock balance: tile view %s, insertion %.1f to %.1f ps" \
     [file tail $tile_view] $tile_min $tile_max]
 
-# Take the routed tile's mean register arrival where the views have it
-# Port budgets and flat timing count from the mean arrival, which lay about
-# 40 ps after the midpoint of the view's earliest and latest flop.
+# Take the routed tile's late mean flop arrival where the views have it
+# Flat timing judges skew on late arrivals over the flops of both levels,
+# and counts the port budgets from the flop nearest the mean of all of
+# them, which the tiles' flops outnumber 15 to 1. So the top's flops are
+# balanced to the tiles' late mean flop arrival, plus an adjustment for
+# what this estimate does not see: the tile's own mean is read with an
+# ideal clock at its port, and the global-route estimate puts the taps
+# early against the extracted tree. On the tile of commit f9811f1 and the
+# top of 9caa346, this balance put the top's flops at 469.4 ps with a
+# target of the taps (211.0 ps) plus the tile's sign-off mean (247.3 ps),
+# and flat timing at SS then read the tiles' flops at a late mean of
+# 531.1 ps and the top's at 478.1 ps. With the tile's late mean (264.3 ps
+# on that tile) in place of its sign-off mean, the top's flops reach the
+# tiles' mean with TOP_FLOP_LATENCY_ADJUST of 47 ps.
 set mean_file [file join [file dirname $tile_view] dog_tile_clock_mean.txt]
+set adjust $::env(TOP_FLOP_LATENCY_ADJUST)
 if {[file exists $mean_file]} {
     set channel [open $mean_file]
-    set tile_insertion [lindex [lsearch -inline -not -glob [split [read $channel] "\n"] "#*"] 0]
-    close $channel
-    if {![string is double -strict $tile_insertion]} {
-        error "clock balance: $mean_file holds no number"
+    set figures [dict create]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^(\w+)\s+(\S+)$} $line -> key value]} {
+            dict set figures $key $value
+        }
     }
-    puts [format "clock balance: tile mean register arrival %.1f ps counted, from %s" \
-        $tile_insertion [file tail $mean_file]]
+    close $channel
+    if {![dict exists $figures late_mean] || ![string is double -strict [dict get $figures late_mean]]} {
+        error "clock balance: $mean_file holds no late_mean"
+    }
+    set tile_insertion [expr {[dict get $figures late_mean] + $adjust}]
+    puts [format "clock balance: tile late mean flop arrival %.1f ps plus %.1f ps counted, from %s" \
+        [dict get $figures late_mean] $adjust [file tail $mean_file]]
 } else {
     puts [format "clock balance: no routed tile mean, the view's midpoint %.1f ps counted" $tile_insertion]
 }

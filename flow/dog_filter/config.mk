@@ -55,6 +55,10 @@ export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 # insertion under the specification's 595 ps.
 export HTREE_BUFFER = BUFx16f_ASAP7_75t_SL
 export HTREE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# The top's flops are balanced to the tiles' late mean flop arrival; this
+# adds, in ps, what the estimate at the tree step does not see (figures in
+# the clock balance script).
+export TOP_FLOP_LATENCY_ADJUST = 47
 export PRE_CTS_TCL = flow/dog_filter/htree.tcl
 # CTS_ARGS replaces the flow's cluster settings, so they are given as flags,
 # the tile's values. Without them one leaf net of the routed top spanned

@@ -9,10 +9,12 @@
 #   1. port registers whose clock arrives far from the mean of all register
 #      clock pins (the port skew limit) move to a nearby leaf of their own
 #      tree that arrives near the mean;
-#   2. clock pins whose slew is over a margin under the limit move to the
+#   2. registers whose clock arrives far ahead of the mean move to a nearby
+#      leaf of their own tree that arrives near the mean;
+#   3. clock pins whose slew is over a margin under the limit move to the
 #      nearest leaf of their own tree;
-#   3. input ports that meet logic without a buffer get one at the port;
-#   4. setup, then hold, repair with margins.
+#   4. input ports that meet logic without a buffer get one at the port;
+#   5. setup, then hold, repair with margins.
 # Unchanged cells stay where they are: only new and resized cells are
 # legalised. Every net whose pins changed or moved loses its wires.
 
@@ -30,6 +32,10 @@ set port_skew_target 40.0
 # A moved pin adds wire to its new leaf: keep it near the leaf's driver.
 set leaf_reach 40.0
 set clock_slew_target 55.0
+# The tile's registers arrive from about 32 ps before the mean to about
+# 55 ps after it; one ahead of that window moves (see step 2).
+set early_margin 35.0
+set early_delay_cell BUFx2_ASAP7_75t_L
 
 read_db $results/5_3_fillcell.odb
 set block [ord::get_db_block]
@@ -198,6 +204,7 @@ dict for {name entry} $leaves {
 
 # Move one clock pin to another leaf net of the same root
 set moved_clock_pins 0
+set moved_pins [dict create]
 proc move_clock_pin {inst_name target_net} {
     set block [ord::get_db_block]
     set inst [$block findInst $inst_name]
@@ -211,6 +218,14 @@ proc move_clock_pin {inst_name target_net} {
     puts [format "eco: %s/CLK moved from %s to %s, %.1f um from its driver" \
         [$inst getName] [$old getName] [$target_net getName] $distance]
     incr ::moved_clock_pins
+    dict set ::moved_pins $inst_name 1
+    # Count the new sink, so that later moves spread over the leaves
+    set name [$target_net getName]
+    if {[dict exists $::leaf_info $name]} {
+        set info [dict get $::leaf_info $name]
+        lset info 2 [expr {[lindex $info 2] + 1}]
+        dict set ::leaf_info $name $info
+    }
 }
 
 proc best_leaf {inst_name want_arrival window} {
@@ -287,12 +302,55 @@ dict for {name _} $port_registers {
     move_clock_pin $name $target
 }
 
-# 2. Clock slew at register pins
+# 2. Early registers
+# Skew is judged flat over every flop of both levels, and the top's flops
+# are balanced into the tiles' window, so a tile flop that the tree builder
+# hung high in a gated tree widens the whole design's skew. Such a flop
+# moves to a nearby leaf of its own tree that arrives near the mean.
+# With no such leaf in reach, a delay buffer of its own goes ahead of its
+# clock pin, on the same net, which brings it about one buffer later.
+set delay_master [[ord::get_db] findMaster $early_delay_cell]
+set early_buffers 0
+dict for {pin late} $::pin_late {
+    if {$late >= $mean - $early_margin} {
+        continue
+    }
+    set name [file dirname $pin]
+    set target [best_leaf $name $mean [expr {$early_margin - 5.0}]]
+    if {$target ne ""} {
+        puts [format "eco: early register %s at %.1f ps, mean %.1f ps" $name $late $mean]
+        move_clock_pin $name $target
+        continue
+    }
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm CLK]
+    set old [$iterm getNet]
+    set buffer [odb::dbInst_create $block $delay_master eco_clock_delay_$early_buffers]
+    set net [odb::dbNet_create $block eco_clock_delay_${early_buffers}_net]
+    $net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set ::moved_pins $name 1
+    puts [format "eco: early register %s at %.1f ps (mean %.1f) has no leaf near the mean, %s ahead of it on %s" \
+        $name $late $mean [$buffer getName] [$old getName]]
+    incr early_buffers
+}
+puts "eco: $early_buffers clock delay buffers"
+
+# 3. Clock slew at register pins
 dict for {pin slew} $::pin_slew {
     if {![string is double -strict $slew] || $slew <= $clock_slew_target} {
         continue
     }
     set name [file dirname $pin]
+    if {[dict exists $::moved_pins $name]} {
+        continue
+    }
     set target [best_leaf $name "" 0]
     if {$target eq ""} {
         puts [format "eco: %s slew %.1f ps has no other leaf of its tree" $pin $slew]
@@ -332,7 +390,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# 3. Input ports without a buffer
+# 4. Input ports without a buffer
 # A buffer at the port, placed by the resizer.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -357,7 +415,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers port buffers"
 
-# 4. Timing repair
+# 5. Timing repair
 puts "eco: after clock and port edits"
 report_worst_slack -max
 report_worst_slack -min
