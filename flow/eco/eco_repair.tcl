@@ -11,10 +11,12 @@
 #      tree that arrives near the mean;
 #   2. registers whose clock arrives far ahead of the mean move to a nearby
 #      leaf of their own tree that arrives near the mean;
-#   3. clock pins whose slew is over a margin under the limit move to the
+#   3. endpoints that miss setup and whose clock arrives well ahead of
+#      the mean move to a nearby leaf of their own tree near the mean;
+#   4. clock pins whose slew is over a margin under the limit move to the
 #      nearest leaf of their own tree;
-#   4. input ports that meet logic without a buffer get one at the port;
-#   5. setup, then hold, repair with margins.
+#   5. input ports that meet logic without a buffer get one at the port;
+#   6. setup, then hold, repair with margins.
 # Unchanged cells stay where they are: only new and resized cells are
 # legalised. Every net whose pins changed or moved loses its wires.
 
@@ -36,6 +38,8 @@ set clock_slew_target 55.0
 # 55 ps after it; one ahead of that window moves (see step 2).
 set early_margin 35.0
 set early_delay_cell BUFx2_ASAP7_75t_L
+# A setup endpoint this far ahead of the mean moves later (see step 3).
+set skew_margin 20.0
 
 read_db $results/5_3_fillcell.odb
 set block [ord::get_db_block]
@@ -342,7 +346,46 @@ dict for {pin late} $::pin_late {
 }
 puts "eco: $early_buffers clock delay buffers"
 
-# 3. Clock slew at register pins
+# 3. Setup misses with an early capture clock
+# The routed tile of commit 6982b7e missed setup by 8.1 ps in sign-off on
+# g_bank[3].u_bank_unit.slot_data[46], launched from a u_cross_rx queue flop
+# whose gated tree arrives late and captured on a clk_regs leaf about 30 ps
+# ahead of the mean; the setup repair below could not mend it through its
+# fanout of 138. An endpoint that misses setup here, before the repair,
+# whose clock comes more than skew_margin ahead of the mean, moves to a
+# nearby leaf of its own tree near the mean, so that the repair starts
+# from a useful skew.
+# Paths launched from it lose what the capture gains, and the repair and
+# the hold chains below see both.
+set skewed 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 \
+                      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path_end endpoint]
+    if {[$pin is_top_level_port]} {
+        continue
+    }
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {![dict exists $::pin_late $name/CLK] || [dict exists $::moved_pins $name]} {
+        continue
+    }
+    set late [pin_late $name/CLK]
+    if {$late >= $mean - $skew_margin} {
+        continue
+    }
+    set target [best_leaf $name $mean 10.0]
+    if {$target eq ""} {
+        puts [format "eco: setup endpoint %s (%.1f ps) clocked at %.1f ps has no leaf near the mean" \
+            $name [get_property $path_end slack] $late]
+        continue
+    }
+    puts [format "eco: setup endpoint %s (%.1f ps) clocked at %.1f ps, mean %.1f ps" \
+        $name [get_property $path_end slack] $late $mean]
+    move_clock_pin $name $target
+    incr skewed
+}
+puts "eco: $skewed setup endpoints moved to a later leaf"
+
+# 4. Clock slew at register pins
 dict for {pin slew} $::pin_slew {
     if {![string is double -strict $slew] || $slew <= $clock_slew_target} {
         continue
@@ -390,7 +433,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# 4. Input ports without a buffer
+# 5. Input ports without a buffer
 # A buffer at the port, placed by the resizer.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -415,7 +458,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers port buffers"
 
-# 5. Timing repair
+# 6. Timing repair
 puts "eco: after clock and port edits"
 report_worst_slack -max
 report_worst_slack -min
