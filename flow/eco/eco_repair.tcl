@@ -38,8 +38,10 @@ set clock_slew_target 55.0
 # 55 ps after it; one ahead of that window moves (see step 2).
 set early_margin 35.0
 set early_delay_cell BUFx2_ASAP7_75t_L
-# A setup endpoint this far ahead of the mean moves later (see step 3).
-set skew_margin 20.0
+# A setup endpoint this far ahead of the mean moves later (see step 3). On
+# the tile of 6982b7e the misses at g_bank[3]'s slot_data flops read their
+# clocks at 264 to 268 ps here, against a mean of 282.9 ps.
+set skew_margin 12.0
 
 read_db $results/5_3_fillcell.odb
 set block [ord::get_db_block]
