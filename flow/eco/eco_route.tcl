@@ -32,20 +32,61 @@ puts "eco route: wires taken off $destroyed nets"
 
 # The flow's own detailed routing settings
 set drc_report $reports/5_5_eco_route_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+proc count_violations {drc_report} {
+    set violations 0
+    if {[file exists $drc_report]} {
+        set file [open $drc_report]
+        foreach line [split [read $file] \n] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr violations
+            }
+        }
+        close $file
+    }
+    return $violations
+}
 
-# Count the violations in the router's report
-set violations 0
-if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    foreach line [split [read $file] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr violations
+# Route, and route again while violations are left
+# The ECO of commit 5c23d24 ended its route with one M2 spacing violation at
+# an SRAM pin. Each further round takes the wires off the nets that the
+# violations name, and routes them again among the routed rest.
+proc violation_nets {drc_report} {
+    set names {}
+    if {[file exists $drc_report]} {
+        set file [open $drc_report]
+        foreach name [regexp -all -inline {net:(\S+)} [read $file]] {
+            if {![string match net:* $name] && $name ni $names} {
+                lappend names $name
+            }
+        }
+        close $file
+    }
+    return $names
+}
+set rounds 0
+set violations 1
+while {$violations > 0 && $rounds < 3} {
+    if {$rounds > 0} {
+        set names [violation_nets $drc_report]
+        set taken 0
+        foreach name $names {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr taken
+            }
+        }
+        puts "eco route: round [expr {$rounds + 1}], wires taken off $taken of the [llength $names] nets that the violations name"
+        if {$taken == 0} {
+            break
         }
     }
-    close $file
+    file delete -force $drc_report
+    detailed_route -output_drc $drc_report \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    incr rounds
+    set violations [count_violations $drc_report]
+    puts "eco route: $violations routing violations after round $rounds"
 }
 puts "eco route: $violations routing violations"
 
