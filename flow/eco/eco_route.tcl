@@ -47,36 +47,70 @@ proc count_violations {drc_report} {
 }
 
 # Route, and route again while violations are left
-# The ECO of commit 5c23d24 ended its route with one M2 spacing violation at
-# an SRAM pin. Each further round takes the wires off the nets that the
-# violations name, and routes them again among the routed rest.
-proc violation_nets {drc_report} {
-    set names {}
+# The ECO of commit 5c23d24 ended its route with one M2 spacing violation
+# beside an SRAM's pin edge, among the ECO's hold buffers, and routing its
+# one net again left it in place. Each further round takes the wires off
+# every net with a pin within reach of a violation, the reach growing by
+# round, and routes them again among the routed rest.
+proc violation_boxes {drc_report} {
+    set boxes {}
     if {[file exists $drc_report]} {
         set file [open $drc_report]
-        foreach name [regexp -all -inline {net:(\S+)} [read $file]] {
-            if {![string match net:* $name] && $name ni $names} {
-                lappend names $name
-            }
+        foreach {all x0 y0 x1 y1} [regexp -all -inline \
+                {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $file]] {
+            lappend boxes [list $x0 $y0 $x1 $y1]
         }
         close $file
     }
-    return $names
+    return $boxes
+}
+proc nets_near {boxes reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found [dict create]
+    foreach box $boxes {
+        lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+        set margin [expr {round($reach * $dbu)}]
+        set x0 [expr {$x0 - $margin}]
+        set y0 [expr {$y0 - $margin}]
+        set x1 [expr {$x1 + $margin}]
+        set y1 [expr {$y1 + $margin}]
+        foreach inst [$block getInsts] {
+            set ibox [$inst getBBox]
+            if {[$ibox xMax] < $x0 || [$ibox xMin] > $x1 || [$ibox yMax] < $y0 || [$ibox yMin] > $y1} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} {
+                    continue
+                }
+                # A macro's pins count only where they lie in reach
+                if {[[$inst getMaster] isBlock]} {
+                    set pbox [$iterm getBBox]
+                    if {[$pbox xMax] < $x0 || [$pbox xMin] > $x1 || [$pbox yMax] < $y0 || [$pbox yMin] > $y1} {
+                        continue
+                    }
+                }
+                dict set found [$net getName] $net
+            }
+        }
+    }
+    return [dict values $found]
 }
 set rounds 0
 set violations 1
 while {$violations > 0 && $rounds < 3} {
     if {$rounds > 0} {
-        set names [violation_nets $drc_report]
+        set reach [expr {5.0 * $rounds}]
         set taken 0
-        foreach name $names {
-            set net [[ord::get_db_block] findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        foreach net [nets_near [violation_boxes $drc_report] $reach] {
+            if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr taken
             }
         }
-        puts "eco route: round [expr {$rounds + 1}], wires taken off $taken of the [llength $names] nets that the violations name"
+        puts "eco route: round [expr {$rounds + 1}], wires taken off $taken nets with a pin within $reach um of a violation"
         if {$taken == 0} {
             break
         }
