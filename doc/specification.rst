@@ -771,8 +771,15 @@ tile tree of 275 ps, which gives 572 ps. The remaining 20 ps are kept for the
 difference between these estimates and the extracted tree. Skew must stay
 within 100 ps. Skew inside a tile is held to 70 ps, and with the 10 ps tap
 spread the tiles stay within 80 ps. The top's registers are balanced to the tap
-arrival plus the routed tile's mean register arrival at SS, which the tile's
-view stage writes beside its timing views.
+arrival plus the routed tile's late mean flop arrival at SS, which the tile's
+view stage writes beside its timing views, plus a fixed adjustment for what
+that estimate leaves out (the tile's clock port read ideal, the taps read from
+the global route). Flat timing judges skew over the flops of both levels and
+counts the port budgets from the flop nearest the mean of all of them, so the
+top's flops must sit at the tiles' mean, not only inside their window. The
+tile's ECO moves any flop whose clock comes more than 35 ps ahead of the tile's
+mean to a leaf near it, and the top hangs any flop more than 40 um from its
+leaf buffer on a nearer leaf.
 
 Floorplan
 =========

@@ -239,6 +239,39 @@ the stage does not give yet.
      - 0 (router); drc not finished
      - 3,953
      - Both levels rebuilt from an empty build
+   * - Early flops and far clock pins, tile ECO
+     - 6982b7e
+     - tile
+     - ECO route, views, sign-off stopped before drc
+     - -8.1 (sign-off, SS)
+     - -0.015
+     - +5.7 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc not reached
+     - --
+     - Clock skew, far clock pins and the top's flop balance
+   * - Setup misses to a later leaf, tile ECO
+     - 5c23d24
+     - tile
+     - ECO route: 1 violation left, stage failed
+     - -1.1 (ECO estimate after repair)
+     - --
+     - --
+     - 0
+     - 1 (router)
+     - --
+     - Clock skew, far clock pins and the top's flop balance
+   * - Top balanced to the tiles' late mean
+     - 6982b7e (tile views of 6982b7e)
+     - top
+     - detailed route, sign-off but drc
+     - +26.8 (sign-off, SS)
+     - 0.0
+     - +2.1 (sign-off, FF)
+     - 0
+     - 0 (router); drc not run
+     - 3,940
+     - Clock skew, far clock pins and the top's flop balance
 
 Other records: Update lane: area and timing rework (unplaced
 estimates), Mutants at the first passing bench (the survivors, with later

@@ -5,6 +5,7 @@ The DEF is written from the database by openroad (write_def).
 """
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -21,7 +22,8 @@ def main():
 
     # Read the DEF with its LEFs
     options = db.LoadLayoutOptions()
-    options.lefdef_config.lef_files = args.lef
+    # KLayout finds relative LEF paths from the DEF's folder, so pass them whole
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
     options.lefdef_config.produce_cell_outlines = True
     options.lefdef_config.macro_resolution_mode = 1
