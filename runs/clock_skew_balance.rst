@@ -167,5 +167,8 @@ Own scripts on this top and tile:
      - 79.19% of the core with the tiles as macros
 
 The balance met its aim: the top's late mean lies 0.6 ps from the tiles'.
-The input ``in_valid``, -17.0 ps in flat timing before, no longer leads
-the worst paths.
+A flat session at SS on the same runs, grouped by end (a scratch query, not
+a project script), read worst setup and hold in ps: inputs to top flops
++26.1 / +26.8 (``in_valid`` was -17.0 before), top flops to outputs
++219.2 / +136.6, top to top +166.9 / +28.8, top flops to tile flops
++187.9 / +140.4, tile flops to top flops +206.6 / +50.9.
