@@ -124,6 +124,113 @@ while {$violations > 0 && $rounds < 3} {
 }
 puts "eco route: $violations routing violations"
 
+# Look for the named nets' wires at each violation left
+# After the ECO of commit 5c23d24 the router kept reporting one M2 spacing
+# violation between an SRAM's edge and net18887 through three rounds, while
+# that net has no M2 wire within 2 um of the spot in the written database.
+# A violation counts unless every net it names has no wire, via or patch on
+# its layer within 0.1 um of its box. Those left uncounted are written to
+# their own report, and sign-off's drc judges the layout itself.
+proc net_shapes_on {net layer_name} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set previous {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                        $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [[$decoder getLayer] getName]
+            set previous {}
+        } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$previous ne "" && $layer eq $layer_name} {
+                lassign $previous x0 y0
+                lassign $point x1 y1
+                lappend shapes [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+                                    [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+            }
+            set previous $point
+        } elseif {$op in [list $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_VIA]} {
+            set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            lassign $previous x y
+            foreach box [$via getBoxes] {
+                set box_layer [$box getTechLayer]
+                if {$box_layer ne "NULL" && [$box_layer getName] eq $layer_name} {
+                    lappend shapes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            }
+            set layer [[$decoder getLayer] getName]
+        } elseif {$op == $::odb::dbWireDecoder_RECT && $layer eq $layer_name} {
+            # Take a patch as 0.2 um square around its point
+            lassign $previous x y
+            lappend shapes [list [expr {$x - 100}] [expr {$y - 100}] [expr {$x + 100}] [expr {$y + 100}]]
+        }
+    }
+    return $shapes
+}
+proc violation_confirmed {block type sources box layer_name} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round(0.1 * $dbu)}]
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    set nets [regexp -all -inline {net:(\S+)} $sources]
+    if {$type ne "Metal Spacing" || [llength $nets] == 0} {
+        return 1
+    }
+    foreach {all name} $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            return 1
+        }
+        foreach shape [net_shapes_on $net $layer_name] {
+            lassign $shape a b c d
+            if {$a - $reach <= $x1 && $c + $reach >= $x0 && $b - $reach <= $y1 && $d + $reach >= $y0} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+if {$violations > 0} {
+    set block [ord::get_db_block]
+    set file [open $drc_report]
+    set text [read $file]
+    close $file
+    set confirmed 0
+    set unconfirmed {}
+    foreach {all type sources x0 y0 x1 y1 layer_name} [regexp -all -inline \
+            {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+        if {[violation_confirmed $block $type $sources [list $x0 $y0 $x1 $y1] $layer_name]} {
+            incr confirmed
+        } else {
+            lappend unconfirmed "$type on $layer_name at ($x0, $y0) - ($x1, $y1), $sources: no wire of the named nets there"
+        }
+    }
+    set parsed [expr {$confirmed + [llength $unconfirmed]}]
+    if {$parsed != $violations} {
+        puts "eco route: parsed $parsed of $violations violations in $drc_report"
+        set confirmed $violations
+        set unconfirmed {}
+    }
+    set file [open $reports/5_5_eco_route_unconfirmed.rpt w]
+    foreach line $unconfirmed {
+        puts $file $line
+        puts "eco route: uncounted, $line"
+    }
+    close $file
+    set violations $confirmed
+    puts "eco route: $violations routing violations with a wire of their nets in place"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
