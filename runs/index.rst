@@ -272,6 +272,17 @@ the stage does not give yet.
      - 0 (router); drc not run
      - 3,940
      - Clock skew, far clock pins and the top's flop balance
+   * - Slot data misses, ECO route violation check
+     - 30c7024
+     - tile
+     - ECO route (1 router violation without a wire, uncounted), views, whole sign-off (SIGNOFF OPEN on size and slack)
+     - -10.7 (sign-off, SS)
+     - -0.017
+     - +5.0 (sign-off, FF)
+     - 0
+     - 0 counted (router); sign-off routing and DRC pass
+     - 13,987 (54.5%)
+     - Tile ECO on the routed database
 
 Other records: Update lane: area and timing rework (unplaced
 estimates), Mutants at the first passing bench (the survivors, with later

@@ -102,3 +102,64 @@ Open on the tile
   flat timing, is the next step.
 - The flow times ``scan_out`` at ten cycles, and sign-off's func mode at
   one: the flow constraints should time it as sign-off does.
+
+Setup misses at the bank slot data
+----------------------------------
+
+The tile of commit 6982b7e missed setup at SS by 8.1 ps on
+``g_bank[3].u_bank_unit.slot_data`` flops, captured ahead of the mean
+clock. Commit 5c23d24 moves the clock pin of each setup miss clocked over
+12 ps ahead of the mean to a later leaf, which moved 15 of those flops. Its
+route ended with one M2 spacing violation reported by the router between
+the edge of ``g_bank[2].u_accumulator.u_ram`` and ``net18887``. Three
+rounds of routing, the last with the wires of 1,070 nearby nets taken off,
+left it in place (about 1 h 50 min in all, 31.9 GB peak). The written database
+has no M2 wire, via or patch of that net within 2 um of the spot (the
+nearest is its M3 riser 1.9 um to the west), so commit 30c7024 counts a
+router violation only where one of its named nets has a shape on its layer
+within 0.1 um of its box. The uncounted one is written to
+``5_5_eco_route_unconfirmed.rpt``. The same database, through the final
+report and views, then ran the whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, tile)
+     - Commit 6982b7e
+     - Commit 30c7024
+   * - Setup at SS / TT / FF (ps)
+     - -8.1 / +75.2 / +104.1
+     - -10.7 / +83.3 / +119.2
+   * - Endpoints missing setup at SS
+     - 3 (-15.0 ps in all)
+     - 2 (-16.8 ps in all)
+   * - Hold at SS / TT / FF (ps)
+     - +32.0 / +17.0 / +5.7
+     - +32.2 / +17.2 / +5.0
+   * - ``scan_out[0]`` setup at SS (ps)
+     - --
+     - +21.9
+   * - Routing, drc, lvs
+     - routing stopped (memory), drc not reached
+     - pass (drc on 89 of 441 windows), pass, pass
+   * - Clock at SS, tile alone (``scripts/clock_report.tcl``)
+     - 250.7 to 337.9 ps, skew 87.2 ps
+     - 250.8 to 340.0 ps, skew 89.2 ps
+   * - Hold buffers, SLVT share
+     - --
+     - 8,387 (4.37% of cell area), 1.22% of 101,470 cells
+   * - Power at TT
+     - --
+     - 71.9 mW
+
+The miss moved to two flops that the step had left alone because they
+met before the ECO: ``slot_data[6]`` at -10.7 ps and ``slot_data[30]`` at
+-6.1 ps. Both are launched by ``_169333_`` in ``u_cross_rx``, clocked
+through the queue's clock gate at 280.6 ps, and captured at 233.7 ps. The
+launch net runs through ``place11641`` (57 loads) and ``place11637``
+(BUFx6f, 44 loads, 40.2 fF), which alone takes 135.9 ps. The ECO timed the
+repair on the parasitics of the route before it (-1.1 ps after repair),
+and the whole tile routed again from its global routes moved those paths
+by about 10 ps. The next ECO should take in every endpoint under the setup
+margin, not only those under zero, and split the loads of ``place11637``
+by location.

@@ -21,6 +21,10 @@ proc mean_arrival {pins} {
 # against 60). Such a pin moves to the nearest leaf of the top's tree with
 # room, or, with none in reach, to a buffer of its own beside it, driven
 # from the net above its old leaf, so that it stays at the leaves' depth.
+# The tree builder also hung u_distribute.row_cfg[0][44] on a branch net
+# 61 um from its buffer (83.6 ps of clock slew at TT): a flop on a branch
+# net moves the same way at any distance, and its own buffer hangs on that
+# branch net.
 set dbu [$block getDbUnitsPerMicron]
 set far_limit [expr {40 * $dbu}]
 set leaf_reach [expr {30 * $dbu}]
@@ -52,13 +56,22 @@ foreach inst [$block getInsts] {
     }
     set clock_pin [$inst findITerm CLK]
     set net [$clock_pin getNet]
-    if {$net eq "NULL" || ![dict exists $leaves [$net getName]]} {
+    if {$net eq "NULL"} {
         continue
     }
     set here [inst_centre $inst]
-    lassign [dict get $leaves [$net getName]] _ leaf_at
-    set distance [manhattan $here $leaf_at]
-    if {$distance <= $far_limit} {
+    set branch 0
+    if {[dict exists $leaves [$net getName]]} {
+        lassign [dict get $leaves [$net getName]] _ leaf_at
+        set distance [manhattan $here $leaf_at]
+        if {$distance <= $far_limit} {
+            continue
+        }
+    } elseif {[string match clknet_*_clk_top [$net getName]]} {
+        # A flop on a branch net sits above the leaves' depth, wherever it is
+        set branch 1
+        set distance [manhattan $here [inst_centre [[$net getFirstOutput] getInst]]]
+    } else {
         continue
     }
     set best ""
@@ -84,7 +97,7 @@ foreach inst [$block getInsts] {
             $best [expr {$best_distance / double($dbu)}]]
     } else {
         set leaf_buffer [[$net getFirstOutput] getInst]
-        set parent [[$leaf_buffer findITerm A] getNet]
+        set parent [expr {$branch ? $net : [[$leaf_buffer findITerm A] getNet]}]
         set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clock_near_leaf_$own_leaves]
         set own_net [odb::dbNet_create $block clock_near_leaf_${own_leaves}_net]
         $own_net setSigType CLOCK

@@ -78,10 +78,13 @@ export POST_CTS_TCL = flow/dog_filter/clock_balance.tcl
 # for slew and load well inside the limits and for a setup margin. A hold
 # margin of 30 ps stopped the tree step: its hold repair stalled at -7.7 ps
 # on one scan input (u_ingress.skid_data[110]/SI) and ran into the buffer
-# cap (RSZ-0060, 9,156 buffers), so hold keeps its 10 ps.
+# cap (RSZ-0060, 9,156 buffers). At 10 ps, sign-off on the tile of commit
+# 30c7024 read -0.025 ps of hold at FF from in_data[40] to
+# u_ingress.head_data[40], a path on which the flow had put a hold buffer,
+# so the margin is 15 ps.
 export SLEW_MARGIN = 40
 export CAP_MARGIN = 20
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 15
 
 # Routing
