@@ -283,6 +283,17 @@ the stage does not give yet.
      - 0 counted (router); sign-off routing and DRC pass
      - 13,987 (54.5%)
      - Tile ECO on the routed database
+   * - Top on the views of the slot data ECO
+     - 30c7024 (tile views of 30c7024)
+     - top
+     - detailed route, sign-off but drc (fails slack and clocks)
+     - +33.6 (sign-off, SS)
+     - 0.0
+     - -0.025 (sign-off, FF)
+     - 0
+     - 0 (router); drc of the run before: M6.W.3, 4 markers
+     - 3,929
+     - Tile ECO on the routed database
 
 Other records: Update lane: area and timing rework (unplaced
 estimates), Mutants at the first passing bench (the survivors, with later

@@ -163,3 +163,48 @@ and the whole tile routed again from its global routes moved those paths
 by about 10 ps. The next ECO should take in every endpoint under the setup
 margin, not only those under zero, and split the loads of ``place11637``
 by location.
+
+The top on these views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built again from synthesis on the views of this tile
+(``make top-route top-bumps top-taps``, detailed route 0 violations) and
+ran every sign-off check but drc, with ``--record``. Its drc ran to its end
+on the top of the run before (commit 6982b7e, 2 h 21 min at four threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, top)
+     - Commit 6982b7e
+     - Commit 30c7024
+   * - Setup at SS / TT / FF (ps)
+     - +26.8 / +107.8 / +146.1
+     - +33.6 / +115.2 / +154.5
+   * - Hold at SS / TT / FF (ps)
+     - +28.1 / +10.7 / +2.1
+     - +20.6 / +7.5 / -0.025 (``in_data[40]``)
+   * - Clock slew at TT
+     - pass
+     - 83.6 ps at ``u_distribute.row_cfg[0][44]`` (limit 60)
+   * - drc
+     - M6.W.3, 4 markers at H-tree wire ends
+     - not run
+   * - Far clock pins moved, delay buffers
+     - 16, 6
+     - 23, 6
+   * - Flat insertion and skew at SS
+     - 572.9 ps, 89.8 ps
+     - 576.3 ps, 92.3 ps
+   * - Power, IR drop (VDD, VSS)
+     - --
+     - 445.8 mW; 1.24%, 1.29%; 1.76%, 1.73% with the tile's own drop
+
+The flop with the slow clock hangs on ``clknet_5_7_0_clk_top``, a branch
+net, 61 um from its buffer: the clock balance step only looked at leaf
+nets. The hold miss is an input path with a hold buffer on it. The tree's
+64 nm wires are twice the minimum width, which M6.W.3 forbids. Commit
+278b91c moves flops off branch nets (run on the tree of this top in
+isolation, it moved that flop to ``clknet_leaf_225_clk_top``, 21.1 um away)
+and sets the top's hold margin to 15 ps, and the next commit widens the
+tree wires to 160 nm. None of the three has run through the flow.

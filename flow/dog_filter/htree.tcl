@@ -205,13 +205,16 @@ foreach column {0 1} {
 }
 puts "htree: [llength $flop_pins] top flops moved to clk_top, [expr {2 * $rows}] taps wired"
 
-# Double width and spacing on the tree wires
-create_ndr -name htree_double -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+# Wide wires on the tree
+# Sign-off's drc on the top built with 64 nm tree wires, twice the minimum
+# width, found M6.W.3 (no even multiple of the minimum width) at the wire
+# ends. 160 nm is an odd multiple and a width of the layers' width table.
+create_ndr -name htree_wide -width {M6 0.16 M7 0.16} -spacing {M6 0.064 M7 0.064}
 set tree_nets {}
 foreach net [$block getNets] {
     if {[string match htree_* [$net getName]]} {
         lappend tree_nets [$net getName]
-        assign_ndr -ndr htree_double -net [$net getName]
+        assign_ndr -ndr htree_wide -net [$net getName]
     }
 }
 
