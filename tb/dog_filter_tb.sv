@@ -120,6 +120,7 @@ module dog_filter_tb;
   bit finished;
   bit failed;
   logic [31:0] random_state;
+  bit preloading = 1'b0;
 
   // Report the first failure only, so that a run stops on its cause
   task automatic fail(input string reason);
@@ -229,6 +230,41 @@ module dog_filter_tb;
     return stim_count;
   endfunction
 
+`ifdef SCAN_PRELOAD
+  // Preload the scan chains
+  // A gate-level run shifts random bits into every flop, the clock gates'
+  // enable registers and the valids behind the gates included, and leaves
+  // shift with rst_n low. Inputs change on the falling edge, away from the
+  // edge that samples them. Each line gives the bits going in and scan_out
+  // after the previous edge, so that the script can check the chains.
+  task automatic scan_preload();
+    int shift_cycles;
+    if (!$value$plusargs("shift_cycles=%d", shift_cycles) || shift_cycles < 1) begin
+      fail("the scan preload needs +shift_cycles=N");
+      return;
+    end
+    preloading = 1;
+    rst_n = 1'b1;
+    scan_en = 1'b1;
+    $display("scan preload: %0d shift cycles on %0d chains", shift_cycles, SCAN_CHAINS);
+    for (int shift = 1; shift <= shift_cycles; shift++) begin
+      @(negedge clk);
+      scan_in = SCAN_CHAINS'(next_random());
+      $display("SHIFT %0d %b %b", shift, scan_in, scan_out);
+    end
+    @(negedge clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    preloading = 0;
+  endtask
+
+  // Report progress between the edges
+  always @(negedge clk)
+    if (!preloading && !failed && cycle > 0 && cycle % 1000 == 0)
+      $display("progress: cycle %0d, %0d beats in, %0d beats out", cycle, accepted_count, out_index);
+
+`endif
   // Select the run
   task automatic configure_test();
     if (!$value$plusargs("test=%s", test_name))
@@ -363,6 +399,10 @@ module dog_filter_tb;
     wait (!failed);
     $display("test %s: clock period %0.3f ns, reset %0d cycles, %0d planned mid-traffic resets, stalls %0s",
              test_name, period_ns, MIN_RESET_CYCLES, reset_at_beat.size(), random_stalls ? "on" : "off");
+
+`ifdef SCAN_PRELOAD
+    scan_preload();
+`endif
 
     // Offer the first beat during the power-on reset
     in_valid = 1'b1;
@@ -585,7 +625,7 @@ module dog_filter_tb;
   endtask
 
   always @(posedge clk)
-    if (!failed)
+    if (!failed && !preloading)
       step_cycle();
 
 endmodule
