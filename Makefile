@@ -24,6 +24,7 @@ help:
 	@echo "make top-ir-estimate  drop estimate of the top grid on the placed top"
 	@echo "make early            early sign-off of both levels"
 	@echo "make scan-check       shift every scan chain of both levels"
+	@echo "make gate-frame       frames on the routed netlists from random scan states (outside CI)"
 	@echo "make four-state-check reset from unknown state, control outputs known"
 	@echo "make metrics          utilization, hold buffers, clock, IR and flat timing"
 	@echo "make signoff          both levels to GDS, sign-off and the project's checks (hours)"
@@ -59,6 +60,11 @@ floorplan-check: tile-place
 early: tile-place top-synth
 	$(SIGNOFF) run $(TILE_CFG) --early $(TILE_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out $(RUNS)/tile_early
 	$(SIGNOFF) run $(TOP_CFG) --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(RUNS)/top_early
+
+# Gate-level frames on the routed levels, each seed from random scan states
+.PHONY: gate-frame
+gate-frame: top-route
+	$(PYTHON) scripts/gate_frame.py
 
 # Every level from a clean checkout to GDS, then sign-off and the project's
 # own checks. Each step runs even when an earlier one fails, and the target

@@ -1,0 +1,333 @@
+#!/usr/bin/env python3
+"""Gate-level frame from random scan states"""
+
+import argparse
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+import threading
+import time
+
+import four_state
+import scan_shift
+from scan_shift import CheckError, ROOT
+
+scan_shift.LOG_NAME = "gate_frame"
+log = scan_shift.log
+
+BENCH = os.path.join(ROOT, "tb", "dog_filter_tb.sv")
+RAM_MODELS = os.path.join(ROOT, "tests", "four_state", "models.v")
+CASES = os.path.join(ROOT, "tests", "cases")
+ROUTED_STAGES = ["6_final", "6_1_fill", "5_3_fillcell", "5_2_route", "5_route"]
+TESTS = ("smoke", "diagonal", "short_malformed", "converging", "saturation", "stalls", "workload")
+
+# Bench lines by kind
+LINES = {
+    "case": r"case (\S+): (\d+) stimulus beats, (\d+) expected beats, (\d+) frames",
+    "test": r"test \S+: clock period [\d.]+ ns, reset (\d+) cycles, .*",
+    "preload": r"scan preload: (\d+) shift cycles on (\d+) chains",
+    "shift": r"SHIFT (\d+) ([01]+) ([01]+)",
+    "progress": r"progress: cycle (\d+), (\d+) beats in, (\d+) beats out",
+    "frame": r"frame (\d+) out: (\d+) cycles, (\d+) beats so far",
+    "frame_time": r"largest frame time (\d+) cycles, limit (\d+)",
+    "figure": r"FIGURE frame_cycles (\d+)",
+    "summary": r"(\d+) output beats matched, (\d+) frames, (\d+) resets, (\d+) cycles",
+    "pass": r"BENCH PASS",
+    "fail": r"BENCH FAIL: (.*)",
+    "mismatch": r"mismatch at output beat (\d+) \(frame (\d+), position (\d+)\)",
+    "got": r"  (got|expected) +([0-9a-fA-FxXzZ]{32})",
+}
+
+
+def read_meta(cases, case):
+    """Stimulus beats, expected beats and frames of a case."""
+    path = os.path.join(cases, case, "meta.hex")
+    try:
+        with open(path) as handle:
+            words = [line.strip() for line in handle if line.strip() and not line.startswith("//")]
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    if len(words) < 3:
+        raise CheckError(f"{path} is short")
+    return [int(word, 16) for word in words[:3]]
+
+
+def measured_run(command, log_path, timeout, cwd):
+    """Run a tool to its end, returning its exit code, seconds and peak memory in MB."""
+    started = time.time()
+    with open(log_path, "w") as handle:
+        try:
+            process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd)
+        except OSError as error:
+            raise CheckError(f"{command[0]} did not start: {error}")
+        timer = threading.Timer(timeout, process.kill)
+        timer.start()
+        _, status, usage = os.wait4(process.pid, 0)
+        timer.cancel()
+    process.returncode = os.waitstatus_to_exitcode(status)
+    seconds = time.time() - started
+    if seconds >= timeout:
+        raise CheckError(f"{command[0]} ran past {timeout} s, see {log_path}")
+    return process.returncode, seconds, usage.ru_maxrss / 1024
+
+
+def build(work, sources, jobs, timeout):
+    """Build the bench on the netlists, with the preload, unless the last build had the same inputs."""
+    objects = os.path.join(work, "obj")
+    binary = os.path.join(objects, "gate_frame")
+
+    # Verilator is two-state, so the bench's checks for unknown outputs cannot
+    # fail here. The four-state reset simulation covers them. Unique X values
+    # give the clock gate latches and SRAM arrays, which no chain reaches, the
+    # seed's random start.
+    command = ["verilator", "--main", "--exe", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-PINMISSING",
+               "--timescale", "1ns/1ps", "--x-assign", "unique", "--x-initial", "unique", "-DSCAN_PRELOAD",
+               "--top-module", "dog_filter_tb", "--verilate-jobs", str(jobs), "--Mdir", objects, "-o", "gate_frame",
+               BENCH] + sources
+    digest = hashlib.sha256(" ".join(command).encode())
+    for path in [BENCH] + sources:
+        with open(path, "rb") as handle:
+            digest.update(handle.read())
+    stamp = os.path.join(work, "build.stamp")
+    if os.path.isfile(binary) and os.path.isfile(stamp):
+        with open(stamp) as handle:
+            if handle.read().strip() == digest.hexdigest():
+                log(f"the build in {objects} has the same inputs, so it is kept")
+                return binary
+    shutil.rmtree(objects, ignore_errors=True)
+    if os.path.exists(stamp):
+        os.remove(stamp)
+
+    # Verilate, then compile once Verilator's own memory is freed
+    steps = [("verilator", command, "verilate.log", f"verilating the bench with {len(sources)} sources"),
+             ("make", ["make", "-C", objects, "-f", "Vdog_filter_tb.mk", f"-j{jobs}"], "compile.log",
+              f"compiling with {jobs} jobs")]
+    for name, step, log_name, action in steps:
+        log(action)
+        log_path = os.path.join(work, log_name)
+        code, seconds, peak = measured_run(step, log_path, timeout, ROOT)
+        if code != 0:
+            with open(log_path) as handle:
+                tail = handle.read().splitlines()[-5:]
+            raise CheckError(f"{name} exited with {code}, see {log_path}: " + " | ".join(tail))
+        log(f"{name} done in {seconds:.0f} s, peak memory {peak:.0f} MB")
+    if not os.path.isfile(binary):
+        raise CheckError(f"the build wrote no {binary}")
+    with open(stamp, "w") as handle:
+        handle.write(digest.hexdigest() + "\n")
+    return binary
+
+
+def simulate(binary, work, seed, test, shift_cycles, cwd, timeout):
+    """Run one seed and read every line of the bench."""
+    command = [binary, f"+test={test}", f"+seed={seed}", f"+shift_cycles={shift_cycles}",
+               "+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
+    result = {"errors": [], "lines": {kind: [] for kind in LINES}, "unparsed": []}
+    log_path = os.path.join(work, f"seed{seed}.log")
+    started = time.time()
+    with open(log_path, "w") as run_log:
+        run_log.write(" ".join(command) + "\n")
+        try:
+            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=cwd)
+        except OSError as error:
+            raise CheckError(f"the bench did not start: {error}")
+        timer = threading.Timer(timeout, process.kill)
+        timer.start()
+        for line in process.stdout:
+            run_log.write(line)
+            line = line.rstrip("\n")
+            if line.startswith("- ") or not line.strip():
+                continue
+            for kind, pattern in LINES.items():
+                match = re.fullmatch(pattern, line)
+                if match:
+                    result["lines"][kind].append(match.groups())
+                    break
+            else:
+                result["unparsed"].append(line)
+                log(f"seed {seed}: unparsed: {line}")
+                continue
+            if kind == "shift" and int(match.group(1)) % 1000 == 0:
+                log(f"seed {seed}: shifted {match.group(1)} of {shift_cycles}")
+            elif kind in ("progress", "frame", "summary", "fail", "mismatch", "got"):
+                log(f"seed {seed}: {line.strip()}")
+        _, status, usage = os.wait4(process.pid, 0)
+        timer.cancel()
+    process.returncode = os.waitstatus_to_exitcode(status)
+    result["seconds"] = time.time() - started
+    result["peak_mb"] = usage.ru_maxrss / 1024
+    result["code"] = process.returncode
+    if result["seconds"] >= timeout:
+        result["errors"].append(f"the run passed its time-out of {timeout} s")
+    return result
+
+
+def check_preload(shifts, expected, shift_cycles):
+    """Each chain's scan_out must repeat its scan_in, delayed by the traced length and inverted by its parity."""
+    errors = []
+    count = len(expected)
+    rows = {}
+    for number, bits_in, bits_out in shifts:
+        if len(bits_in) != count or len(bits_out) != count or int(number) in rows:
+            errors.append(f"shift line {number} does not fit {count} chains")
+            continue
+        rows[int(number)] = ([int(bit) for bit in reversed(bits_in)], [int(bit) for bit in reversed(bits_out)])
+    if sorted(rows) != list(range(1, shift_cycles + 1)):
+        errors.append(f"{len(rows)} of {shift_cycles} shift lines")
+        return errors, 0
+    compared = 0
+    for index, chain in sorted(expected.items()):
+        length = chain["flops"]
+        parity = chain["inversions"] % 2
+        wrong = [shift for shift in range(length + 1, shift_cycles + 1)
+                 if rows[shift][1][index] != rows[shift - length][0][index] ^ parity]
+        compared += shift_cycles - length
+        if wrong:
+            errors.append(f"chain {index} ({length} flops): {len(wrong)} of {shift_cycles - length} bits at scan_out "
+                          f"differ from scan_in, the first at shift {wrong[0]}")
+    return errors, compared
+
+
+def judge(result, meta, shift_cycles, expected, minimum_reset):
+    """Pass only a run that loads every chain, reports the whole case and nothing else."""
+    lines = result["lines"]
+    chains = len(expected)
+    errors = list(result["errors"])
+    _, expected_beats, frames = meta
+    if result["code"] != 0:
+        errors.append(f"the bench exited with {result['code']}")
+    for reason in lines["fail"]:
+        errors.append(f"bench: {reason[0]}")
+    for line in result["unparsed"]:
+        errors.append(f"unparsed line: {line}")
+    if lines["preload"] != [(str(shift_cycles), str(chains))]:
+        errors.append(f"the preload of {shift_cycles} shifts on {chains} chains was not reported")
+    preload_errors, compared = check_preload(lines["shift"], expected, shift_cycles)
+    errors += preload_errors
+    if [int(groups[0]) for groups in lines["test"]] != [minimum_reset]:
+        errors.append(f"the reset of {minimum_reset} cycles was not reported")
+    summary = lines["summary"]
+    beats = cycles = None
+    if len(summary) == 1:
+        beats, seen_frames, _, cycles = (int(value) for value in summary[0])
+        if beats != expected_beats or seen_frames != frames:
+            errors.append(f"{beats} beats in {seen_frames} frames matched, the case has {expected_beats} in {frames}")
+    else:
+        errors.append("no summary line" if not summary else f"{len(summary)} summary lines")
+
+    # Take the stop of a failed run from its first failure
+    if lines["fail"]:
+        stop = re.search(r"\(cycle (\d+),", lines["fail"][0][0])
+        cycles = int(stop.group(1)) if stop else None
+        out = re.search(r"(\d+) of \d+ out", lines["fail"][0][0])
+        beats = int(lines["mismatch"][0][0]) if lines["mismatch"] else int(out.group(1)) if out else None
+    if len(lines["pass"]) != 1:
+        errors.append("no BENCH PASS")
+    return errors, beats, cycles, compared
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--odb", help="the top's database, by default its latest routed stage")
+    parser.add_argument("--tile-odb", help="the tile's database, by default its latest routed stage")
+    parser.add_argument("--netlist", help="simulate this top netlist instead of the database's")
+    parser.add_argument("--tile-netlist", help="simulate this tile netlist instead of the database's")
+    parser.add_argument("--cases", default=CASES, help="folder of the case folders")
+    parser.add_argument("--test", choices=TESTS, default="smoke")
+    parser.add_argument("--seeds", type=int, default=3)
+    parser.add_argument("--first-seed", type=int, default=1)
+    parser.add_argument("--work", help="scratch folder, by default build/gate_frame")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--build-timeout", type=int, default=7200)
+    parser.add_argument("--timeout", type=int, default=3600, help="time-out of each seed in seconds")
+    args = parser.parse_args()
+    if args.first_seed < 1 or args.seeds < 1:
+        parser.error("seeds start at 1, because Verilator takes +verilator+seed+0 as no seed")
+
+    work = os.path.abspath(args.work or os.path.join(ROOT, "build", "gate_frame"))
+    os.makedirs(work, exist_ok=True)
+    started = time.time()
+    failures = 0
+    results = []
+    try:
+        # Export both levels
+        databases = {}
+        for level, given in (("top", args.odb), ("tile", args.tile_odb)):
+            databases[level] = os.path.abspath(given or scan_shift.latest_database(level, ROUTED_STAGES))
+            if not os.path.isfile(databases[level]):
+                raise CheckError(f"{databases[level]} does not exist")
+            stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(os.path.getmtime(databases[level])))
+            log(f"{level} database {databases[level]} ({stamp})")
+        netlist, top = scan_shift.export(databases["top"], work, "top")
+        tile_netlist, tile = scan_shift.export(databases["tile"], work, "tile")
+        for given in (args.netlist, args.tile_netlist):
+            if given:
+                if not os.path.isfile(given):
+                    raise CheckError(f"{given} does not exist")
+                log(f"simulating {os.path.abspath(given)} in place of the database's netlist")
+        netlist = os.path.abspath(args.netlist or netlist)
+        tile_netlist = os.path.abspath(args.tile_netlist or tile_netlist)
+
+        # Size the preload from the traced chains
+        chains = scan_shift.TILE_CHAINS * top["instances"].get("dog_tile", 0) + scan_shift.TOP_CHAINS
+        missing, extra = scan_shift.check_ports(top, chains)
+        if missing or extra:
+            raise CheckError(f"expected {chains} chains; missing ports {missing or 'none'}, unexpected {extra or 'none'}")
+        expected = scan_shift.expected_chains(top, tile)
+        broken = [index for index, chain in expected.items() if "error" in chain]
+        if broken:
+            raise CheckError(f"chain {broken[0]} was not traced: {expected[broken[0]]['error']}")
+        longest = max(chain["flops"] for chain in expected.values())
+        shift_cycles = longest + scan_shift.RANDOM_EXTRA
+        log(f"{chains} chains, the longest {longest} flops, {shift_cycles} shift cycles")
+
+        # Read the case and the reset length
+        case = "smoke" if args.test == "stalls" else args.test
+        cases = os.path.abspath(args.cases)
+        meta = read_meta(cases, case)
+        try:
+            minimum_reset = four_state.minimum_reset()
+        except four_state.CheckError as error:
+            raise CheckError(str(error))
+        log(f"case {case} from {cases}: {meta[0]} stimulus beats, {meta[1]} expected beats, {meta[2]} frames, "
+            f"reset {minimum_reset} cycles")
+        cwd = ROOT
+        if cases != os.path.abspath(CASES):
+            cwd = os.path.join(work, "cases_root")
+            shutil.rmtree(cwd, ignore_errors=True)
+            os.makedirs(os.path.join(cwd, "tests"))
+            os.symlink(cases, os.path.join(cwd, "tests", "cases"))
+
+        # Build once
+        sources = scan_shift.write_models(work, [top, tile], [netlist, tile_netlist], [RAM_MODELS])
+        binary = build(work, sources, args.jobs, args.build_timeout)
+
+        # Run each seed
+        for seed in range(args.first_seed, args.first_seed + args.seeds):
+            log(f"seed {seed}: {args.test}, {shift_cycles} shifts, reset {minimum_reset} cycles")
+            result = simulate(binary, work, seed, args.test, shift_cycles, cwd, args.timeout)
+            errors, beats, cycles, compared = judge(result, meta, shift_cycles, expected, minimum_reset)
+            results.append((seed, errors, beats, cycles, compared, result))
+            for error in errors[:10]:
+                log(f"seed {seed}: FAIL {error}")
+            failures += bool(errors)
+    except CheckError as error:
+        log(f"FAIL {error}")
+        failures += 1
+
+    # Report each seed
+    for seed, errors, beats, cycles, compared, result in results:
+        known = cycles if cycles is not None else "(unknown)"
+        run = f"stopped at cycle {known}" if errors else f"{known} cycles from reset"
+        matched = f"{beats if beats is not None else '(unknown)'} of {meta[1]} beats matched"
+        print(f"{'FAIL' if errors else 'PASS'} seed {seed}: {compared} scan_out bits checked in the preload, {run}, "
+              f"{matched}, {result['seconds']:.0f} s, peak {result['peak_mb']:.0f} MB", flush=True)
+    log(f"{'PASS' if not failures else 'FAIL'} ({failures} failed) in {time.time() - started:.0f} s")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
