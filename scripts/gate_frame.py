@@ -237,7 +237,8 @@ def main():
     parser.add_argument("--tile-netlist", help="simulate this tile netlist instead of the database's")
     parser.add_argument("--cases", default=CASES, help="folder of the case folders")
     parser.add_argument("--test", choices=TESTS, default="smoke")
-    parser.add_argument("--seeds", type=int, default=3)
+    # A clock gate without its reset term was caught by about one seed in seven
+    parser.add_argument("--seeds", type=int, default=23)
     parser.add_argument("--first-seed", type=int, default=1)
     parser.add_argument("--work", help="scratch folder, by default build/gate_frame")
     parser.add_argument("--jobs", type=int, default=4)

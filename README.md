@@ -78,7 +78,7 @@ model` also needs the Debian package `rumur`.
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-taps` | the top flow by stage and the tap report |
 | `make top-bumps`, `top-ir-estimate` | the bump feed points of the top's sign-off, and the drop estimate of the top grid on the placed top |
 | `make scan-check`, `four-state-check`, `metrics` | scan shift through every chain, the four-state reset simulation, and utilization, hold-buffer, Vt, clock, IR and flat timing scripts |
-| `make gate-frame` | a smoke frame on the routed netlists of both levels for each of three seeds, each from random bits shifted into every scan chain and a reset of the minimum length (outside CI) |
+| `make gate-frame` | a smoke frame on the routed netlists of both levels for each of 23 seeds, each from random bits shifted into every scan chain and a reset of the minimum length (outside CI) |
 | `make pictures` | layout pictures of both routed levels, from the flow's final DEF, in build/pictures |
 
 Keep `FLOW_CORES` (4) and `ROUTE_CORES` (8, the tile's detailed route) the same
@@ -131,7 +131,13 @@ something.
 - Three mutants survive: the sequencer's arming moves a header within a
   cycle the specification leaves free, and two were shown to change no
   output (run record Bench against the mutant survivors).
-- Review row 3 also names gate-level runs from random starts and a frame
-  after the scan shift simulation, which were not run. Rows 7 and 14 rest on a
-  tile assertion and on the link model, because the ports cannot show the
-  cycle or set up the race.
+- Review row 3's gate-level runs (`make gate-frame`): on the routed
+  netlists of 30c7024, seeds 1 to 23 each shift random bits into all 26
+  chains, reset for the minimum 6 cycles and match all 3,073 beats of the
+  smoke frame. The runs are two-state and zero-delay. With the reset term
+  taken out of the predict stage's second clock gate in the tile netlist,
+  5 of 33 seeds failed (the frame hung), so a few seeds can miss it; with
+  it taken out of the update lanes' gate, 0 of 23 failed, because the
+  lanes' valids open that gate from almost any start. Rows 7 and 14 rest
+  on a tile assertion and on the link model, because the ports cannot show
+  the cycle or set up the race.
