@@ -11,10 +11,12 @@
 #      tree that arrives near the mean;
 #   2. registers whose clock arrives far ahead of the mean move to a nearby
 #      leaf of their own tree that arrives near the mean;
-#   3. endpoints that miss setup and whose clock arrives well ahead of
+#   3. endpoints under the setup margin whose clock arrives well ahead of
 #      the mean move to a nearby leaf of their own tree near the mean;
 #   4. clock pins whose slew is over a margin under the limit move to the
 #      nearest leaf of their own tree;
+#   4b. wide nets with a slow driver on paths under the setup margin get
+#      their loads split by location behind buffers;
 #   5. input ports that meet logic without a buffer get one at the port;
 #   6. setup, then hold, repair with margins.
 # Unchanged cells stay where they are: only new and resized cells are
@@ -357,10 +359,14 @@ puts "eco: $early_buffers clock delay buffers"
 # whose clock comes more than skew_margin ahead of the mean, moves to a
 # nearby leaf of its own tree near the mean, so that the repair starts
 # from a useful skew.
+# The tile of 30c7024 then missed by 10.7 ps in sign-off at slot_data[6]
+# and [30] of the same bank, captured on the same early leaf: both met
+# here before the edits, and the full reroute after the ECO moved such
+# paths by about 10 ps. Every endpoint under the setup margin now counts.
 # Paths launched from it lose what the capture gains, and the repair and
 # the hold chains below see both.
 set skewed 0
-foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 \
+foreach path_end [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
                       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set pin [get_property $path_end endpoint]
     if {[$pin is_top_level_port]} {
@@ -434,6 +440,86 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+
+# 4b. Slow wide nets on near-critical paths
+# On the tile of 30c7024 the sign-off's worst setup paths ran through one
+# buffer (place11637) that drove 44 loads spread over the bank in 135.9 ps,
+# which the setup repair below did not take up. A gate on a path under the
+# setup margin whose own delay is over split_delay and whose net has more
+# than split_fanout loads gets its loads split by location, into groups of
+# at most split_group, each behind a buffer of its own at the group's centre.
+set split_delay 70.0
+set split_fanout 16
+set split_group 12
+set split_buffer BUFx4f_ASAP7_75t_L
+set split_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
+                      -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set previous ""
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && ![$pin is_top_level_port]
+            && [get_property $pin direction] eq "output"} {
+            set delay [expr {$arrival - $previous}]
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net ne "NULL" && $delay > $split_delay
+                && [llength [$net getITerms]] > $split_fanout + 1
+                && [$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+                dict set split_nets [$net getName] [list $pin $delay]
+            }
+        }
+        set previous $arrival
+    }
+}
+proc split_groups {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set xspan [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set yspan [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$xspan >= $yspan ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                [split_groups [lrange $sorted $half end] $limit]]
+}
+set split_buffers 0
+dict for {name entry} $split_nets {
+    lassign $entry driver delay
+    set net [$block findNet $name]
+    set items {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        lassign [iterm_location [sta::sta_to_db_pin $load]] x y
+        lappend items [list $load $x $y]
+    }
+    set groups [split_groups $items $split_group]
+    puts [format "eco: %s drives %d loads in %.1f ps, split in %d groups" \
+        $name [llength $items] $delay [llength $groups]]
+    foreach group $groups {
+        set x 0
+        set y 0
+        foreach item $group {
+            set x [expr {$x + [lindex $item 1]}]
+            set y [expr {$y + [lindex $item 2]}]
+        }
+        set count [llength $group]
+        insert_buffer -net [get_nets -of_objects $driver] \
+            -load_pins [lmap item $group {lindex $item 0}] \
+            -buffer_cell $split_buffer -buffer_name eco_split_$split_buffers \
+            -net_name eco_split_net_$split_buffers
+        set buffer [$block findInst eco_split_$split_buffers]
+        if {$buffer eq "NULL"} {
+            error "eco: eco_split_$split_buffers was not inserted on $name"
+        }
+        $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+        $buffer setPlacementStatus PLACED
+        incr split_buffers
+    }
+}
+puts "eco: [dict size $split_nets] nets split with $split_buffers buffers"
 
 # 5. Input ports without a buffer
 # A buffer at the port, placed by the resizer.
