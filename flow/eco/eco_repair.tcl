@@ -506,16 +506,17 @@ dict for {name entry} $split_nets {
             set y [expr {$y + [lindex $item 2]}]
         }
         set count [llength $group]
-        insert_buffer -net [get_nets -of_objects $driver] \
+        # At the group's centre, in microns; the name given is a base to
+        # which the resizer appends a number.
+        set dbu [$block getDbUnitsPerMicron]
+        set buffer [insert_buffer -net [get_nets -of_objects $driver] \
             -load_pins [lmap item $group {lindex $item 0}] \
-            -buffer_cell $split_buffer -buffer_name eco_split_$split_buffers \
-            -net_name eco_split_net_$split_buffers
-        set buffer [$block findInst eco_split_$split_buffers]
-        if {$buffer eq "NULL"} {
-            error "eco: eco_split_$split_buffers was not inserted on $name"
+            -buffer_cell $split_buffer -buffer_name eco_split \
+            -net_name eco_split_net \
+            -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]]]
+        if {$buffer eq "" || $buffer eq "NULL"} {
+            error "eco: no split buffer was inserted on $name"
         }
-        $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-        $buffer setPlacementStatus PLACED
         incr split_buffers
     }
 }
