@@ -40,3 +40,19 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# Wide wires on the H-tree
+# The rule made with the tree (htree.tcl) goes on the tree's nets only now,
+# after the last global route, so that the detailed router draws them wide.
+set wide_nets 0
+foreach net [$block getNets] {
+    if {[string match htree_* [$net getName]]} {
+        assign_ndr -ndr htree_wide -net [$net getName]
+        incr wide_nets
+    }
+}
+if {$wide_nets == 0} {
+    error "post grt: no H-tree net found for the wide rule"
+}
+puts "post grt: htree_wide on $wide_nets tree nets"
+
