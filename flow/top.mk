@@ -1,7 +1,8 @@
 # Top clock tree and routing targets
 
 TOP_CTS_INPUTS = build/dog_filter/place.stamp $(TOP_PLACE_INPUTS) \
-	flow/dog_filter/htree.tcl flow/dog_filter/clock_balance.tcl flow/dog_filter/wire_rc.tcl
+	flow/dog_filter/htree.tcl flow/dog_filter/clock_balance.tcl flow/dog_filter/wire_rc.tcl \
+	flow/dog_filter/tree_rule.tcl
 TOP_GRT_INPUTS = build/dog_filter/cts.stamp $(TOP_CTS_INPUTS) flow/dog_filter/route_layers.tcl \
 	flow/dog_filter/post_grt.tcl flow/eco/hold_chains.tcl
 TOP_ROUTE_INPUTS = build/dog_filter/grt.stamp $(TOP_GRT_INPUTS) flow/dog_filter/final_rc.tcl

@@ -93,6 +93,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/dog_filter/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/dog_filter/post_grt.tcl
+# The flow's repair after global routing would time the H-tree without its
+# wide rule; post_grt.tcl runs the same repair with it (tree_rule.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/dog_filter/final_rc.tcl

@@ -209,12 +209,8 @@ puts "htree: [llength $flop_pins] top flops moved to clk_top, [expr {2 * $rows}]
 # Sign-off's drc on the top built with 64 nm tree wires, twice the minimum
 # width, found M6.W.3 (no even multiple of the minimum width) at the wire
 # ends. 160 nm is an odd multiple and a width of the layers' width table.
-# The rule is made here and given to the tree's nets after global routing
-# (post_grt.tcl): with it assigned before, the global router read 99 tracks
-# of demand against 22 in the root buffer's cell and 300 against 16 at a
-# column buffer, and stopped (GRT-0232), though M6 and M7 were under 0.3%
-# used. The detailed router then draws the wires at this width inside the
-# guides of default-width routes.
+# The rule is made here and put on the tree's nets only where tree_rule.tcl
+# says.
 create_ndr -name htree_wide -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
 set tree_nets {}
 foreach net [$block getNets] {

@@ -5,7 +5,35 @@
 # u_collect.out_last). Chains on an earlier pin of their short path take
 # them, before detailed routing.
 set block [ord::get_db_block]
-estimate_parasitics -global_routing
+source [file join [file dirname [info script]] tree_rule.tcl]
+
+# Repair on global-route parasitics with the tree's wide rule on
+# The flow's own repair at this stage is skipped (SKIP_INCREMENTAL_REPAIR),
+# since it would time the tree at the default width: the taps about 85 ps
+# late against the top's flops. The same steps run here with the rule on
+# for each estimate and off for each global route (tree_rule.tcl).
+proc ::post_grt_estimate {} {
+    tree_rule_on
+    estimate_parasitics -global_routing
+}
+post_grt_estimate
+puts "post grt: before repair"
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+tree_rule_off
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+post_grt_estimate
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+tree_rule_off
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+post_grt_estimate
 puts "post grt: before hold chains"
 report_worst_slack -max
 report_worst_slack -min
@@ -31,28 +59,14 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+tree_rule_off
 global_route -end_incremental -allow_congestion
 
 # Report and write the guides again
-estimate_parasitics -global_routing
+# The rule stays on in the written database, for the detailed router.
+post_grt_estimate
 puts "post grt: after hold chains"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 write_guides $::env(RESULTS_DIR)/route.guide
-
-# Wide wires on the H-tree
-# The rule made with the tree (htree.tcl) goes on the tree's nets only now,
-# after the last global route, so that the detailed router draws them wide.
-set wide_nets 0
-foreach net [$block getNets] {
-    if {[string match htree_* [$net getName]]} {
-        assign_ndr -ndr htree_wide -net [$net getName]
-        incr wide_nets
-    }
-}
-if {$wide_nets == 0} {
-    error "post grt: no H-tree net found for the wide rule"
-}
-puts "post grt: htree_wide on $wide_nets tree nets"
-
