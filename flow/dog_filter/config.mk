@@ -57,8 +57,12 @@ export HTREE_BUFFER = BUFx16f_ASAP7_75t_SL
 export HTREE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # The top's flops are balanced to the tiles' late mean flop arrival; this
 # adds, in ps, what the estimate at the tree step does not see (figures in
-# the clock balance script).
-export TOP_FLOP_LATENCY_ADJUST = 47
+# the clock balance script). 47 ps served the 64 nm tree, whose taps read
+# about 21 ps later flat than in the estimate; with the 160 nm rule on the
+# estimate (commit 039edd6) they read about 54 ps later, and the top's
+# flops sat at 478.9 to 507.7 ps against the tiles' 485.7 to 574.0 ps, so
+# the difference, 33 ps, is added.
+export TOP_FLOP_LATENCY_ADJUST = 80
 export PRE_CTS_TCL = flow/dog_filter/htree.tcl
 # CTS_ARGS replaces the flow's cluster settings, so they are given as flags,
 # the tile's values. Without them one leaf net of the routed top spanned

@@ -98,6 +98,44 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Choice of split nets (step 4b)
+# On the tile of 30c7024 the sign-off's worst setup paths ran through one
+# buffer (place11637) that drove 44 loads spread over the bank in 135.9 ps,
+# which the setup repair below did not take up. A gate on a path under
+# split_slack whose own delay is over split_delay and whose net has more
+# than split_fanout loads gets its loads split by location, into groups of
+# at most split_group, each behind a buffer of its own at the group's centre.
+# The nets are chosen here, before the clock edits: on the tile of 039edd6
+# the step chose after them, when the slot data paths through place11637
+# read over the margin once their captures had moved, and sign-off read
+# them 1.1 to 1.5 ps short after the tile was routed again. The paths are
+# taken up to split_slack, which leaves the reroute's change of about 10 ps.
+set split_delay 60.0
+set split_slack [expr {$eco_setup_margin + 15.0}]
+set split_fanout 16
+set split_group 12
+set split_buffer BUFx4f_ASAP7_75t_L
+set split_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max $split_slack \
+                      -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set previous ""
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && ![$pin is_top_level_port]
+            && [get_property $pin direction] eq "output"} {
+            set delay [expr {$arrival - $previous}]
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net ne "NULL" && $delay > $split_delay
+                && [llength [$net getITerms]] > $split_fanout + 1
+                && [$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+                dict set split_nets [$net getName] [list $pin $delay]
+            }
+        }
+        set previous $arrival
+    }
+}
+
 # Clock tree helpers
 proc is_clock_buffer {master} {
     return [expr {[string match BUF* $master] || [string match INV* $master]}]
@@ -442,36 +480,7 @@ foreach inst $locked {
 }
 
 # 4b. Slow wide nets on near-critical paths
-# On the tile of 30c7024 the sign-off's worst setup paths ran through one
-# buffer (place11637) that drove 44 loads spread over the bank in 135.9 ps,
-# which the setup repair below did not take up. A gate on a path under the
-# setup margin whose own delay is over split_delay and whose net has more
-# than split_fanout loads gets its loads split by location, into groups of
-# at most split_group, each behind a buffer of its own at the group's centre.
-set split_delay 70.0
-set split_fanout 16
-set split_group 12
-set split_buffer BUFx4f_ASAP7_75t_L
-set split_nets [dict create]
-foreach path_end [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
-                      -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set previous ""
-    foreach point [get_property $path_end points] {
-        set pin [get_property $point pin]
-        set arrival [get_property $point arrival]
-        if {$previous ne "" && ![$pin is_top_level_port]
-            && [get_property $pin direction] eq "output"} {
-            set delay [expr {$arrival - $previous}]
-            set net [[sta::sta_to_db_pin $pin] getNet]
-            if {$net ne "NULL" && $delay > $split_delay
-                && [llength [$net getITerms]] > $split_fanout + 1
-                && [$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
-                dict set split_nets [$net getName] [list $pin $delay]
-            }
-        }
-        set previous $arrival
-    }
-}
+# The nets were chosen before the edits (see the choice of split nets).
 proc split_groups {items limit} {
     if {[llength $items] <= $limit} {
         return [list $items]
