@@ -294,6 +294,28 @@ the stage does not give yet.
      - 0 (router); drc of the run before: M6.W.3, 4 markers
      - 3,929
      - Tile ECO on the routed database
+   * - Split nets, early captures under the margin
+     - 039edd6
+     - tile
+     - ECO route (0 violations), views, whole sign-off (SIGNOFF OPEN on size and slack)
+     - -1.5 (sign-off, SS)
+     - -0.003
+     - +2.2 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off routing and DRC pass
+     - 13,989 (54.5%)
+     - Tile ECO on the routed database
+   * - Top with the H-tree's wide rule after global route
+     - 039edd6 (tile views of 039edd6)
+     - top
+     - detailed route, whole sign-off in two runs (open on levels)
+     - +28.2 (sign-off, SS)
+     - 0.0
+     - +3.0 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 4,025
+     - Tile ECO on the routed database
 
 Other records: Update lane: area and timing rework (unplaced
 estimates), Mutants at the first passing bench (the survivors, with later

@@ -208,3 +208,110 @@ nets. The hold miss is an input path with a hold buffer on it. The tree's
 isolation, it moved that flop to ``clknet_leaf_225_clk_top``, 21.1 um away)
 and sets the top's hold margin to 15 ps, and the next commit widens the
 tree wires to 160 nm. None of the three has run through the flow.
+
+Split nets and the H-tree's wide rule
+-------------------------------------
+
+Commit fbcc00d (with 863663f) changed the ECO in two ways: the
+early-capture step takes every endpoint under the setup margin (10 ps),
+not only those under zero, and a new step splits the loads of a slow wide
+net on such a path (own delay over 70 ps, more than 16 loads) by location,
+behind a BUFx4f at each group's centre. The tile of commit 039edd6 (whose
+tile inputs equal 863663f's) ran the ECO from the same routed database:
+35 clock pins moved, 31 of them setup endpoints; 3 nets split with 16
+buffers (``net9270``, 45 loads at 90.5 ps; ``net9342``; ``net12452``);
+1,313 hold buffers in chains. The whole tile routed again with 0
+violations in one round. The whole sign-off then ran on it
+(``signoff run signoff/dog_tile.toml -j 6``).
+
+The top's H-tree with 160 nm wires did not pass global route: with the
+rule on its nets the global router read 99 tracks of demand against 22 in
+the root buffer's cell and 300 against 16 at a column buffer, and stopped
+(GRT-0232), though M6 and M7 were under 0.3% used. Commit 039edd6 routes
+the tree globally without the rule and puts the rule on for every
+parasitic estimate and, after the last global route, for the detailed
+router (``flow/dog_filter/tree_rule.tcl``); the flow's repair after global
+route runs in ``post_grt.tcl`` for that reason. The estimate read the taps
+at 263.4 ps without the rule and 178.3 ps with it. The top was built from
+synthesis on the tile's new views (``make top-route top-bumps top-taps``;
+detailed route 0 violations) and ran every sign-off check but drc with
+``--record``, and slack and clocks again in a run of their own after the
+two pending rows that they had passed were taken out. Its drc ran in a run
+of its own (``--only drc -j 8``) and passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 30c7024
+     - Commit 039edd6
+   * - Tile setup at SS / TT / FF (ps)
+     - -10.7 / +83.3 / +119.2
+     - -1.5 / +72.0 / +100.2
+   * - Tile endpoints missing setup at SS
+     - 2 (-16.8 ps in all)
+     - 2 (-2.6 ps in all)
+   * - Tile hold at SS / TT / FF (ps)
+     - +32.2 / +17.2 / +5.0
+     - +32.0 / +15.5 / +2.2
+   * - Tile routing, drc, lvs, ir
+     - pass
+     - pass (drc on 89 of 441 windows); IR 0.52% / 0.45%
+   * - Tile clock alone at SS
+     - 250.8 to 340.0 ps, skew 89.2 ps
+     - 251.7 to 337.5 ps, skew 85.8 ps
+   * - Tile hold buffers, SLVT
+     - 8,387 (4.37%), 1.22%
+     - 8,402 (4.38%), 1.21% of 101,498 cells
+   * - Top setup at SS / TT / FF (ps)
+     - +33.6 / +115.2 / +154.5
+     - +28.2 / +124.7 / +175.5
+   * - Top hold at SS / TT / FF (ps)
+     - +20.6 / +7.5 / -0.025
+     - +31.8 / +13.0 / +3.0
+   * - Top clock slew at TT
+     - 83.6 ps (limit 60)
+     - 34.2 ps
+   * - Taps at SS, global route estimate
+     - 211.8 to 213.4 ps
+     - 179.9 to 180.7 ps (spread 0.84 ps; 0.91 ps at FF)
+   * - Flat insertion and skew at SS
+     - 576.3 ps, 92.3 ps
+     - 574.0 ps, 95.0 ps
+   * - Top flops, tile flops flat at SS
+     - 492.6 to 546.8, 483.9 to 576.3 ps
+     - 478.9 to 507.7, 485.7 to 574.0 ps
+   * - Flat tile-to-tile at SS, FF (setup / hold, ps)
+     - +345.8 / +180.0, +539.3 / +78.1
+     - +335.3 / +181.8, +538.1 / +77.3
+   * - Flat whole design at SS, FF (setup / hold, ps)
+     - -11.5 / --, +121.5 / +7.1
+     - -2.3 / +32.0, +131.4 / +2.2
+   * - Top hold buffers, SLVT
+     - 783 (1.45%), 1.51%
+     - 2,037 (3.69%), 1.40% of 28,574 cells
+   * - Top power, IR (VDD, VSS), across levels
+     - 445.8 mW; 1.24%, 1.29%; 1.76%, 1.73%
+     - 446.0 mW; 1.24%, 1.29%; 1.76%, 1.74%
+   * - Top drc (694 of 3,468 windows)
+     - M6.W.3, 4 markers at the 64 nm tree wires (top of 6982b7e)
+     - pass (81 min at eight threads)
+   * - Scan shift, top
+     - 26 chains pass (top of 6982b7e)
+     - 26 chains pass, 0 bits wrong (1,575 s)
+
+The tile still misses by 1.5 ps on ``slot_data[45]`` and 1.1 ps on
+``slot_data[3]``, both launched through ``place11637`` (44 loads, 134.0
+ps), which the split step did not take: it chose its nets after the clock
+edits, when those paths read over the margin, since ``[3]`` had moved to a
+later leaf and ``[45]`` had read over 10 ps before the edits. Sign-off read
+both about 10 ps worse after the whole tile was routed again. The next ECO
+should choose the split nets before the clock edits and with the reroute's
+change allowed for.
+
+The top's flops now sit about 30 ps earlier against the tiles' flops than
+on the run before: the global-route estimate with the wide rule puts the
+taps at 180 ps, but flat sign-off timing reads them about 234 ps late (the
+tiles' flops at 485.7 ps against 251.7 ps in the tile alone), as before the
+change, so the clock balance aims low. Skew is 95.0 ps against the 100 ps
+limit; ``TOP_FLOP_LATENCY_ADJUST`` (47 ps) is due to be fitted again.

@@ -12,7 +12,7 @@ the measurement stream, sequences the frame and collects the posterior grid.
 
 ![Routed tile](runs/tile_routed.png)
 
-The picture shows the routed tile of commit 30c7024 after its ECO stage
+The picture shows the routed tile of commit 039edd6 after its ECO stage
 (206.1 x 209.5 um): the SRAM columns at the west edge, in the middle and at
 the east side, each with its state macro below a 29 um gap and its
 accumulator above it, and the logic regions between them. The routed top
@@ -25,41 +25,40 @@ The RTL is frozen at commit 624cf2a, with the outlines in the specification's
 section RTL freeze. CI runs the coverage check from there on.
 
 The design is not signed off. The figures below come from the run record
-Tile ECO on the routed database (section Setup misses at the bank slot
-data): the tile at commit 30c7024, routed and repaired by its ECO stage,
+Tile ECO on the routed database (section Split nets and the H-tree's wide
+rule): the tile at commit 039edd6, routed and repaired by its ECO stage,
 and the top with the flow inputs of that commit on that tile's views,
 routed with 0 router violations. The tile's whole sign-off passes 26
 checks, drc and routing among them, and is open on size and on slack
-(setup -10.7 ps at SS on two bank slot data flops). The top's sign-off ran
-every check but drc and fails slack (hold -0.025 ps at FF on one input) and
-clocks (one flop's clock slew); it is open on levels. Its drc ran to its end
-on the top of the run before (commit 6982b7e) and fails on the H-tree's
-wire width. Commit 278b91c and the next change the top's clock balance,
-hold margin and tree wires for these misses, and have not been run. Where
-a figure comes from an earlier run, the table says so.
+(setup -1.5 ps at SS on two bank slot data flops). The top's sign-off ran
+every check but drc: slack and clocks pass, and it is open on levels. Its
+drc, run on its own, passes. Where a figure comes from an earlier run,
+the table says so. Two later changes, to the tile ECO's net split step and
+to the top's flop latency target (commit 6e5d744, Open items), have not
+run yet.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | sign-off setup: tile -10.7 ps at SS (2 endpoints at `g_bank[3]` slot data): **not met**, +83.3 at TT, +119.2 at FF, shift +9.08 ns; top +33.6 ps at SS, +115.2 at TT, +154.5 at FF, shift +8.06 ns | sign-off runs of both levels |
-| Hold at SS and FF | sign-off hold: tile +32.2 ps at SS, +17.2 at TT, +5.0 at FF; top +20.6 ps at SS, +7.5 at TT, -0.025 at FF (`in_data[40]`, one endpoint): **not met** | sign-off runs of both levels |
+| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | sign-off setup: tile -1.5 ps at SS (2 endpoints at `g_bank[3]` slot data, -2.6 ps in all): **not met**, +72.0 at TT, +100.2 at FF, shift +9.09 ns; top +28.2 ps at SS, +124.7 at TT, +175.5 at FF | sign-off runs of both levels |
+| Hold at SS and FF | sign-off hold: tile +32.0 ps at SS, +15.5 at TT, +2.2 at FF; top +31.8 ps at SS, +13.0 at TT, +3.0 at FF | sign-off runs of both levels |
 | Frame within 8,000 cycles | 5,582 (workload, two frames), 6,272 (converging motion at the clamp) | `signoff run --only bench` |
 | Bench, bit exact against the model | 11 of 11 bench items pass in the tile's and the top's sign-off runs | `signoff run` (bench) |
 | Mutants: 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (3 survivors, 2 shown to change no output) | `signoff run --only mutants` |
 | Coverage 90% of lines and branches | 100% of 1,254 lines and 482 branches | `signoff run --only coverage` |
 | Tile cells (planned 52,000, at most 1.5 times) | 86,258 logic cells (93,319 in all) after synthesis: **not met** | `signoff run --only size` |
-| Tile utilization 53% | 52.0% placed, 54.53% routed (top 79.19% of its core with the tiles as macros) | `scripts/utilization.py` |
+| Tile utilization 53% | 52.0% placed, 54.54% routed (top 79.21% of its core with the tiles as macros) | `scripts/utilization.py` |
 | Tile outline roughly square | 206.064 x 209.520 um die, 43,174.5 um2, fixed at RTL freeze | tile floorplan |
 | Top outline | 502.956 x 671.760 um die, 337,865.7 um2 (two columns of three tiles), fixed at RTL freeze | top floorplan |
-| Tap arrivals within 10 ps | 1.56 ps at SS (211.8 to 213.4 ps), 1.71 ps at FF, at global route | `scripts/tap_report.tcl` (`make top-taps`) |
-| Flat timing of both levels at SS and FF | tile-to-tile paths met: setup +345.8 ps and hold +180.0 ps at SS, +539.3 and +78.1 ps at FF; whole design met at FF (+121.5, +7.1 ps); at SS -11.5 ps setup inside each tile, on the tile's own miss: **not met** | `scripts/flat_timing.tcl` on both sign-off runs |
-| Insertion at most 595 ps, skew 100 ps | flat at SS: insertion 576.3 ps, skew 92.3 ps, met; the tile alone 340.0 ps and 89.2 ps | `scripts/clock_report.tcl` |
-| SLVT at most 35% of cells | tile 1.22% of 101,470 cells, top 1.51% of 27,290 | `scripts/vt_mix.py` |
-| Hold buffers under 10% of cell area | tile 4.37% (8,387 buffers, 611.6 um2); top 1.45% (783 buffers, 57.1 um2) | `scripts/hold_buffers.py` |
-| Static IR drop 3% (1% tile, 2% top) | tile 0.52% (3.6 mV); top 1.24% on VDD and 1.29% on VSS, fed at the bumps with each tile at its run's 71.9 mW; added across the levels 1.76% on VDD and 1.73% on VSS | sign-off runs of both levels; `scripts/ir_levels.py` |
-| Scan chains shift | tile: 4 chains of 3,315 or 3,316 flops pass, 0 bits wrong; top (on the tile of 6982b7e): all 26 chains pass, 0 bits wrong | `scripts/scan_shift.py` |
+| Tap arrivals within 10 ps | 0.84 ps at SS (179.9 to 180.7 ps), 0.91 ps at FF, at global route | `scripts/tap_report.tcl` (`make top-taps`) |
+| Flat timing of both levels at SS and FF | tile-to-tile paths met: setup +335.3 ps and hold +181.8 ps at SS, +538.1 and +77.3 ps at FF; whole design met at FF (+131.4, +2.2 ps); at SS -2.3 ps setup inside each tile, on the tile's own miss: **not met** | `scripts/flat_timing.tcl` on both sign-off runs |
+| Insertion at most 595 ps, skew 100 ps | flat at SS: insertion 574.0 ps, skew 95.0 ps, met; the tile alone 337.5 ps and 85.8 ps | `scripts/clock_report.tcl` |
+| SLVT at most 35% of cells | tile 1.21% of 101,498 cells, top 1.40% of 28,574 | `scripts/vt_mix.py` |
+| Hold buffers under 10% of cell area | tile 4.38% (8,402 buffers, 612.7 um2); top 3.69% (2,037 buffers, 148.5 um2) | `scripts/hold_buffers.py` |
+| Static IR drop 3% (1% tile, 2% top) | tile 0.52% (3.6 mV); top 1.24% on VDD and 1.29% on VSS, fed at the bumps with each tile at its run's 71.9 mW; added across the levels 1.76% on VDD and 1.74% on VSS | sign-off runs of both levels; `scripts/ir_levels.py` |
+| Scan chains shift | tile: 4 chains of 3,315 or 3,316 flops pass, 0 bits wrong; top: all 26 chains pass, 0 bits wrong | `scripts/scan_shift.py` |
 | No control output unknown after reset | 69 control outputs known for 400 cycles after a 6-cycle reset | `scripts/four_state.py` (in CI) |
 | Global route overflow | 0 at both levels | flow logs |
-| DRC, LVS, antennas | tile: 0 router violations counted (one reported without a wire, see Open items), sign-off routing, DRC and LVS pass; top: 0 router violations, LVS pass; top drc (run before, commit 6982b7e) fails M6.W.3 with 4 markers on the H-tree wires; ASAP7 has no antenna rules | sign-off runs of both levels |
+| DRC, LVS, antennas | tile: 0 router violations counted (one reported without a wire, see Open items), sign-off routing, DRC and LVS pass; top: 0 router violations, sign-off routing, LVS and drc pass (drc on 694 of its 3,468 windows, 81 min at eight threads, in a run of its own); ASAP7 has no antenna rules | sign-off runs of both levels |
 
 ## Using the repository
 
@@ -99,40 +98,42 @@ something.
 
 ## Open items
 
-- The tile misses setup by 10.7 ps at SS (sign-off on the tile of
-  30c7024) on `g_bank[3].u_bank_unit.slot_data[6]` and `[30]`, which flat
-  timing shows in every tile (-11.5 ps). Both met before the ECO and moved
-  when the ECO routed the whole tile again. The launch net runs through
-  `place11637` (44 loads, 135.9 ps). The next ECO should take in every
-  endpoint under the setup margin in its early-capture step and split that
-  buffer's loads; the top must then be built again on the new views.
-- The tile's ECO route reports one M2 spacing violation at the edge of
-  `g_bank[2].u_accumulator.u_ram` against `net18887`, which has no M2
-  shape within 2 um of it in the written database. The stage leaves such a
-  violation uncounted (`5_5_eco_route_unconfirmed.rpt`); sign-off's
-  routing and drc pass on that tile, with drc on 89 of its 441 windows.
-- The top of 30c7024 fails hold at FF by 0.025 ps on `in_data[40]` and
-  clock slew at TT (83.6 ps against 60) on `u_distribute.row_cfg[0][44]`,
-  a flop that the tree builder hung on a branch net. Its drc, run to the
-  end on the top of 6982b7e, fails M6.W.3 on the H-tree's 64 nm wires.
-  Commit 278b91c and the next raise the hold margin to 15 ps, move flops
-  off branch nets and widen the tree wires to 160 nm; none of this has run
-  through the flow yet. The top's scan shift was last run on the top of
-  6982b7e.
+- The tile misses setup by 1.5 ps at SS (sign-off on the tile of
+  039edd6) on `g_bank[3].u_bank_unit.slot_data[45]` and by 1.1 ps on
+  `[3]`, which flat timing shows in every tile (-2.3 ps). Both are
+  launched through `place11637` (44 loads, 134.0 ps), which the ECO's
+  net split step did not take, because it chose its nets after the clock
+  edits; sign-off read these paths about 10 ps worse than the ECO after
+  the whole tile was routed again. The ECO now chooses the split nets
+  before the clock edits, on paths up to 15 ps over the setup margin and
+  with an own delay over 60 ps (commit 6e5d744); this has not run yet.
+  Tile hold at FF is +2.2 ps, on a scan path into `slot_data[46]`, a flop
+  that the ECO moved to a later leaf.
+- The tile's ECO route of 30c7024 reported one M2 spacing violation
+  without a wire of the named net (left uncounted, in
+  `5_5_eco_route_unconfirmed.rpt`); the route of 039edd6 ended with none.
+- The top's flops arrive at 478.9 to 507.7 ps flat at SS, the tiles' at
+  485.7 to 574.0 ps: skew is 95.0 ps against 100. The clock balance aims
+  the top's flops at the taps' global-route estimate (180 ps with the
+  tree's wide rule), while flat timing reads the taps about 54 ps later.
+  `TOP_FLOP_LATENCY_ADJUST` is now 80 ps, 33 ps over the 47 ps fitted on
+  the 64 nm tree (commit 6e5d744); this has not run yet.
+- The H-tree is routed globally without its 160 nm rule (the global router
+  read a demand of 99 tracks against 22 at the root buffer with it, and
+  stopped); the rule is on for the parasitic estimates and the detailed
+  router (`flow/dog_filter/tree_rule.tcl`). Sign-off's routing check
+  notes that nets with a non-default rule were held to the LEF's spacing,
+  not to that rule's.
 - The levels check of the top needs a tile sign-off run that says PASS,
   and the tile is open on size: 86,258 logic cells against the 78,000
   that the size check allows.
-- `TOP_FLOP_LATENCY_ADJUST` (47 ps) is a figure fitted on one pair of
-  runs. On the top of 30c7024 the flow's estimate put the top's flops at
-  520.8 ps against a target of 522.5 ps; flat at SS they arrive from 492.6
-  to 546.8 ps, and the tiles' flops from 483.9 to 576.3 ps.
 - The bench takes 26.5 to 30.3 s, but once 39.7 s while the machine's load
   rose, close to the 40 s asked.
 - Three mutants survive: the sequencer's arming moves a header within a
   cycle the specification leaves free, and two were shown to change no
   output (run record Bench against the mutant survivors).
 - Review row 3's gate-level runs (`make gate-frame`): on the routed
-  netlists of 30c7024, seeds 1 to 23 each shift random bits into all 26
+  netlists of 30c7024 and again of 039edd6, seeds 1 to 23 each shift random bits into all 26
   chains, reset for the minimum 6 cycles and match all 3,073 beats of the
   smoke frame. The runs are two-state and zero-delay. With the reset term
   taken out of the predict stage's second clock gate in the tile netlist,
