@@ -18,10 +18,10 @@ dog_tile,core_area_um2,41397.9
 dog_tile,die_area_um2,43174.5
 dog_tile,excepted_endpoints,0
 dog_tile,exceptions,1
-dog_tile,hold_slack_ns,0.007299
+dog_tile,hold_slack_ns,0.001841
 dog_tile,period_ns,0.909
 dog_tile,power_mw,71.8644
-dog_tile,setup_slack_ns,0.002988
+dog_tile,setup_slack_ns,0.003548
 dog_tile,synth_cells,93319
 dog_tile,timed_endpoints,55500
 dog_tile,wire_length_um,617818
