@@ -24,7 +24,7 @@ help:
 	@echo "make top-ir-estimate  drop estimate of the top grid on the placed top"
 	@echo "make early            early sign-off of both levels"
 	@echo "make scan-check       shift every scan chain of both levels"
-	@echo "make gate-frame       frames on the routed netlists from random scan states (outside CI)"
+	@echo "make gate-frame       frames on the routed netlists from random and targeted scan states (outside CI)"
 	@echo "make four-state-check reset from unknown state, control outputs known"
 	@echo "make metrics          utilization, hold buffers, clock, IR and flat timing"
 	@echo "make signoff          both levels to GDS, sign-off and the project's checks (hours)"

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Gate-level frame from random scan states"""
+"""Gate-level frames from random and targeted scan states"""
 
 import argparse
 import hashlib
+import json
 import os
+import random
 import re
 import shutil
 import subprocess
@@ -12,6 +14,7 @@ import threading
 import time
 
 import four_state
+import gate_targets
 import scan_shift
 from scan_shift import CheckError, ROOT
 
@@ -24,11 +27,21 @@ CASES = os.path.join(ROOT, "tests", "cases")
 ROUTED_STAGES = ["6_final", "6_1_fill", "5_3_fillcell", "5_2_route", "5_route"]
 TESTS = ("smoke", "diagonal", "short_malformed", "converging", "saturation", "stalls", "workload")
 
+# The learning runs hold the reset long enough for the reset pipeline and
+# every flop behind it, then shift the state out.
+LEARN_RESET_CYCLES = 32
+LEARN_SEED = 1001
+TARGET_SEED = 2001
+
 # Bench lines by kind
 LINES = {
     "case": r"case (\S+): (\d+) stimulus beats, (\d+) expected beats, (\d+) frames",
     "test": r"test \S+: clock period [\d.]+ ns, reset (\d+) cycles, .*",
     "preload": r"scan preload: (\d+) shift cycles on (\d+) chains",
+    "preload_file": r"scan preload from (\S+)",
+    "capture_start": r"scan capture: (\d+) shift cycles after a reset of (\d+) cycles",
+    "capture": r"CAPTURE (\d+) ([01]+)",
+    "capture_done": r"scan capture done",
     "shift": r"SHIFT (\d+) ([01]+) ([01]+)",
     "progress": r"progress: cycle (\d+), (\d+) beats in, (\d+) beats out",
     "frame": r"frame (\d+) out: (\d+) cycles, (\d+) beats so far",
@@ -121,12 +134,13 @@ def build(work, sources, jobs, timeout):
     return binary
 
 
-def simulate(binary, work, seed, test, shift_cycles, cwd, timeout):
+def simulate(binary, work, seed, test, shift_cycles, cwd, timeout, label=None, extra=()):
     """Run one seed and read every line of the bench."""
     command = [binary, f"+test={test}", f"+seed={seed}", f"+shift_cycles={shift_cycles}",
-               "+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
+               "+verilator+rand+reset+2", f"+verilator+seed+{seed}"] + list(extra)
     result = {"errors": [], "lines": {kind: [] for kind in LINES}, "unparsed": []}
-    log_path = os.path.join(work, f"seed{seed}.log")
+    label = label or f"seed {seed}"
+    log_path = os.path.join(work, label.replace(" ", "") + ".log")
     started = time.time()
     with open(log_path, "w") as run_log:
         run_log.write(" ".join(command) + "\n")
@@ -148,12 +162,12 @@ def simulate(binary, work, seed, test, shift_cycles, cwd, timeout):
                     break
             else:
                 result["unparsed"].append(line)
-                log(f"seed {seed}: unparsed: {line}")
+                log(f"{label}: unparsed: {line}")
                 continue
             if kind == "shift" and int(match.group(1)) % 1000 == 0:
-                log(f"seed {seed}: shifted {match.group(1)} of {shift_cycles}")
-            elif kind in ("progress", "frame", "summary", "fail", "mismatch", "got"):
-                log(f"seed {seed}: {line.strip()}")
+                log(f"{label}: shifted {match.group(1)} of {shift_cycles}")
+            elif kind in ("progress", "frame", "summary", "fail", "mismatch", "got", "capture_start"):
+                log(f"{label}: {line.strip()}")
         _, status, usage = os.wait4(process.pid, 0)
         timer.cancel()
     process.returncode = os.waitstatus_to_exitcode(status)
@@ -229,6 +243,127 @@ def judge(result, meta, shift_cycles, expected, minimum_reset):
     return errors, beats, cycles, compared
 
 
+def write_rows(path, rows):
+    """One line of bits a shift cycle, chain 0 on the right, as the bench reads it."""
+    with open(path, "w") as handle:
+        for row in rows:
+            handle.write("".join(str(bit) for bit in reversed(row)) + "\n")
+
+
+def check_rows(shifts, rows):
+    """The bits that the bench shifted in must be the file's."""
+    for number, bits_in, _ in shifts:
+        index = int(number) - 1
+        if index >= len(rows) or [int(bit) for bit in reversed(bits_in)] != rows[index]:
+            return [f"shift {number} did not take the preload file's bits"]
+    return []
+
+
+def judge_capture(result, shift_cycles, expected, capture_cycles, rows):
+    """Check a learning run and return the captured scan_out bits of each chain."""
+    lines = result["lines"]
+    errors = list(result["errors"])
+    if result["code"] != 0:
+        errors.append(f"the bench exited with {result['code']}")
+    errors += [f"bench: {reason[0]}" for reason in lines["fail"]]
+    errors += [f"unparsed line: {line}" for line in result["unparsed"]]
+    preload_errors, _ = check_preload(lines["shift"], expected, shift_cycles)
+    errors += preload_errors + check_rows(lines["shift"], rows)
+    if lines["capture_start"] != [(str(capture_cycles), str(LEARN_RESET_CYCLES))]:
+        errors.append(f"the capture of {capture_cycles} shifts after {LEARN_RESET_CYCLES} reset cycles was not reported")
+    captured = lines["capture"]
+    if [int(number) for number, _ in captured] != list(range(1, capture_cycles + 1)) or len(lines["capture_done"]) != 1:
+        errors.append(f"{len(captured)} of {capture_cycles} capture lines")
+    bits = {index: [int(line[1][-1 - index]) for line in captured] for index in expected}
+    return errors, bits
+
+
+def learn(binary, work, cwd, args, shift_cycles, expected):
+    """Value that each flop stores after a reset, None where two complementary starts disagree."""
+    generator = random.Random(LEARN_SEED)
+    first = [[generator.getrandbits(1) for _ in expected] for _ in range(shift_cycles)]
+    starts = [first, [[1 - bit for bit in row] for row in first]]
+    capture_cycles = max(chain["flops"] for chain in expected.values())
+    captures = []
+    for number, rows in enumerate(starts, 1):
+        path = os.path.join(work, f"learn{number}.mem")
+        write_rows(path, rows)
+        label = f"learning run {number}"
+        log(f"{label}: preload, reset for {LEARN_RESET_CYCLES} cycles, shift {capture_cycles} cycles out")
+        result = simulate(binary, work, number, "smoke", shift_cycles, cwd, args.timeout, label,
+                          [f"+preload={path}", f"+capture={capture_cycles}", f"+reset_cycles={LEARN_RESET_CYCLES}"])
+        errors, bits = judge_capture(result, shift_cycles, expected, capture_cycles, rows)
+        if errors:
+            raise CheckError(f"{label}: {errors[0]}")
+        log(f"{label}: done in {result['seconds']:.0f} s")
+        captures.append(bits)
+    return captures
+
+
+def learned_values(captures, layout):
+    values = [gate_targets.stored_values(layout, capture) for capture in captures]
+    return {name: value if all(other[name] == value for other in values[1:]) else None
+            for name, value in values[0].items()}
+
+
+def plan_targets(top_net, tile_net, learned):
+    """Preload values for each clock gate with a reset term, applied in every tile at once."""
+    tiles = sorted(name for name, (master, _) in top_net.instances.items() if master == tile_net.design)
+    top_resets = top_net.reset_flops()
+    tile_resets = tile_net.reset_flops()
+    if not top_resets or not tile_resets:
+        raise CheckError(f"no reset flops found behind {gate_targets.RESET_PORT} ({len(top_resets)} at the top, "
+                         f"{len(tile_resets)} in the tile)")
+
+    # Check the reset state against the structure
+    for tile in tiles:
+        driver, _ = top_net.source(top_net.pin_net(tile, gate_targets.RESET_PORT))
+        if driver is None or driver[0] not in top_resets:
+            raise CheckError(f"{tile}.{gate_targets.RESET_PORT} is not driven by a reset flop")
+    held = {}
+    for name, value in top_resets.items():
+        held[name] = learned.get(name)
+    for tile in tiles:
+        for name, value in tile_resets.items():
+            held[f"{tile}/{name}"] = learned.get(f"{tile}/{name}")
+    asserted = {**top_resets, **{f"{tile}/{name}": value for tile in tiles for name, value in tile_resets.items()}}
+    wrong = [name for name, value in held.items() if value != 1 - asserted[name]]
+    if wrong:
+        raise CheckError(f"{len(wrong)} reset flops do not read asserted after the reset, first {wrong[0]}")
+    log(f"reset flops: {len(top_resets)} at the top, {len(tile_resets)} in each tile, all asserted after the reset")
+
+    # Plan each gate
+    targets = []
+    for level, netlist, instances, resets in (("top", top_net, [None], top_resets),
+                                              ("tile", tile_net, tiles, tile_resets)):
+        for gate, info in gate_targets.analyze_gates(netlist, resets).items():
+            if not info["resets"]:
+                log(f"{level} gate {gate}: no reset flop in the cone of its enable, not targeted")
+                continue
+            values = dict(held)
+            error = None
+            counts = {"cone": len(info["cone"]), "clocked": len(info["clocked"]), "held": 0, "away": 0}
+            for instance in instances:
+                prefix = f"{instance}/" if instance else ""
+                local = {name[len(prefix):]: value for name, value in learned.items() if name.startswith(prefix)}
+                unchained = sorted((info["cone"] | info["clocked"]) - set(local))
+                if unchained:
+                    raise CheckError(f"{prefix}{unchained[0]} is on no traced chain")
+                plan, error = gate_targets.plan_gate(netlist, gate, info, resets, local)
+                if error:
+                    break
+                values.update({prefix + name: value for name, value in plan["held"].items()})
+                values.update({prefix + name: value for name, value in plan["away"].items()})
+                counts["held"] += len(plan["held"])
+                counts["away"] += len(plan["away"])
+            label = f"{gate}" + (f" in {len(instances)} tiles" if instances != [None] else " at the top")
+            log(f"target {label}: {counts['cone']} flops in the enable's cone, {counts['clocked']} clocked, "
+                f"{counts['held']} held at their reset value, {counts['away']} set away from it"
+                + (f"; {error}" if error else ""))
+            targets.append({"gate": gate, "label": label, "values": values, "error": error, "counts": counts})
+    return targets
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", help="the top's database, by default its latest routed stage")
@@ -244,8 +379,10 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--build-timeout", type=int, default=7200)
     parser.add_argument("--timeout", type=int, default=3600, help="time-out of each seed in seconds")
+    parser.add_argument("--targets", help="run only the targeted runs whose gate name matches this expression")
+    parser.add_argument("--reset-state", help="take the learned reset state from this file of an earlier run")
     args = parser.parse_args()
-    if args.first_seed < 1 or args.seeds < 1:
+    if args.first_seed < 1 or args.seeds < 0:
         parser.error("seeds start at 1, because Verilator takes +verilator+seed+0 as no seed")
 
     work = os.path.abspath(args.work or os.path.join(ROOT, "build", "gate_frame"))
@@ -253,6 +390,7 @@ def main():
     started = time.time()
     failures = 0
     results = []
+    targeted = []
     try:
         # Export both levels
         databases = {}
@@ -264,6 +402,7 @@ def main():
             log(f"{level} database {databases[level]} ({stamp})")
         netlist, top = scan_shift.export(databases["top"], work, "top")
         tile_netlist, tile = scan_shift.export(databases["tile"], work, "tile")
+        exported = (netlist, tile_netlist)
         for given in (args.netlist, args.tile_netlist):
             if given:
                 if not os.path.isfile(given):
@@ -315,6 +454,65 @@ def main():
             for error in errors[:10]:
                 log(f"seed {seed}: FAIL {error}")
             failures += bool(errors)
+
+        # Map every scan flop to its chain position
+        layout = {}
+        for index, chain in sorted(expected.items()):
+            flops = gate_targets.chain_flops(top["chains"], tile["chains"], index)
+            if len(flops) != chain["flops"]:
+                raise CheckError(f"chain {index}: {len(flops)} flops listed, {chain['flops']} traced")
+            layout[index] = (flops, chain["inversions"])
+
+        # Learn the reset state, or take it from an earlier run
+        state_path = os.path.join(work, "reset_state.json")
+        if args.reset_state:
+            with open(args.reset_state) as handle:
+                captures = [{int(index): bits for index, bits in capture.items()} for capture in json.load(handle)]
+            log(f"reset state from {os.path.abspath(args.reset_state)}")
+        else:
+            captures = learn(binary, work, cwd, args, shift_cycles, expected)
+            with open(state_path, "w") as handle:
+                json.dump(captures, handle)
+        learned = learned_values(captures, layout)
+        fixed = sum(value is not None for value in learned.values())
+        log(f"reset state: {fixed} of {len(learned)} flops store the same value after both resets")
+
+        # Plan the targeted preloads from the databases' netlists, which the chains were traced on
+        log("reading the netlists for the clock gates")
+        top_net = gate_targets.Netlist(exported[0])
+        tile_net = gate_targets.Netlist(exported[1])
+        masters = {master for design in (top_net, tile_net) for master, pins in design.instances.values()
+                   if pins and master not in top["macros"] and master not in tile["macros"]
+                   and master != tile_net.design}
+        library = gate_targets.read_library(masters)
+        top_net.connect(library)
+        tile_net.connect(library)
+        targets = plan_targets(top_net, tile_net, learned)
+        if not targets:
+            raise CheckError("no clock gate with a reset term was found")
+
+        # Run each target
+        for number, target in enumerate(targets, 1):
+            if args.targets and not re.search(args.targets, target["gate"]):
+                continue
+            label = f"target {number}"
+            if target["error"]:
+                targeted.append((number, target, [target["error"]], None, None, None))
+                failures += 1
+                continue
+            rows = gate_targets.preload_rows(layout, shift_cycles, target["values"],
+                                             random.Random(TARGET_SEED + number))
+            path = os.path.join(work, f"target{number}.mem")
+            write_rows(path, rows)
+            log(f"{label}: {target['label']}, {shift_cycles} shifts, reset {minimum_reset} cycles")
+            result = simulate(binary, work, number, args.test, shift_cycles, cwd, args.timeout, label,
+                              [f"+preload={path}"])
+            errors, beats, cycles, compared = judge(result, meta, shift_cycles, expected, minimum_reset)
+            errors += check_rows(result["lines"]["shift"], rows)
+            targeted.append((number, target, errors, beats, cycles, result))
+            for error in errors[:10]:
+                log(f"{label}: FAIL {error}")
+            failures += bool(errors)
     except CheckError as error:
         log(f"FAIL {error}")
         failures += 1
@@ -326,6 +524,19 @@ def main():
         matched = f"{beats if beats is not None else '(unknown)'} of {meta[1]} beats matched"
         print(f"{'FAIL' if errors else 'PASS'} seed {seed}: {compared} scan_out bits checked in the preload, {run}, "
               f"{matched}, {result['seconds']:.0f} s, peak {result['peak_mb']:.0f} MB", flush=True)
+
+    # Report each targeted run
+    for number, target, errors, beats, cycles, result in targeted:
+        counts = target["counts"]
+        head = (f"{'FAIL' if errors else 'PASS'} target {number} ({target['label']}): {counts['held']} flops held at "
+                f"their reset value, {counts['away']} set away from it")
+        if result is None:
+            print(f"{head}, not run: {errors[0]}", flush=True)
+            continue
+        known = cycles if cycles is not None else "(unknown)"
+        run = f"stopped at cycle {known}" if errors else f"{known} cycles from reset"
+        matched = f"{beats if beats is not None else '(unknown)'} of {meta[1]} beats matched"
+        print(f"{head}, {run}, {matched}, {result['seconds']:.0f} s", flush=True)
     log(f"{'PASS' if not failures else 'FAIL'} ({failures} failed) in {time.time() - started:.0f} s")
     return 1 if failures else 0
 

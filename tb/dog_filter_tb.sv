@@ -121,6 +121,7 @@ module dog_filter_tb;
   bit failed;
   logic [31:0] random_state;
   bit preloading = 1'b0;
+  int capture_cycles;
 
   // Report the first failure only, so that a run stops on its cause
   task automatic fail(input string reason);
@@ -237,11 +238,23 @@ module dog_filter_tb;
   // shift with rst_n low. Inputs change on the falling edge, away from the
   // edge that samples them. Each line gives the bits going in and scan_out
   // after the previous edge, so that the script can check the chains.
+  // A run with +preload=FILE shifts the file's bits instead, one line of
+  // SCAN_CHAINS bits a shift cycle with chain 0 on the right.
+  localparam int PRELOAD_ROWS = 8192;
+  logic [SCAN_CHAINS-1:0] preload_rows [PRELOAD_ROWS];
+
   task automatic scan_preload();
     int shift_cycles;
-    if (!$value$plusargs("shift_cycles=%d", shift_cycles) || shift_cycles < 1) begin
-      fail("the scan preload needs +shift_cycles=N");
+    string preload_file;
+    bit from_file;
+    if (!$value$plusargs("shift_cycles=%d", shift_cycles) || shift_cycles < 1 || shift_cycles > PRELOAD_ROWS) begin
+      fail($sformatf("the scan preload needs +shift_cycles=N, N from 1 to %0d", PRELOAD_ROWS));
       return;
+    end
+    from_file = $value$plusargs("preload=%s", preload_file);
+    if (from_file) begin
+      $readmemb(preload_file, preload_rows, 0, shift_cycles - 1);
+      $display("scan preload from %s", preload_file);
     end
     preloading = 1;
     rst_n = 1'b1;
@@ -249,7 +262,7 @@ module dog_filter_tb;
     $display("scan preload: %0d shift cycles on %0d chains", shift_cycles, SCAN_CHAINS);
     for (int shift = 1; shift <= shift_cycles; shift++) begin
       @(negedge clk);
-      scan_in = SCAN_CHAINS'(next_random());
+      scan_in = from_file ? preload_rows[shift - 1] : SCAN_CHAINS'(next_random());
       $display("SHIFT %0d %b %b", shift, scan_in, scan_out);
     end
     @(negedge clk);
@@ -257,6 +270,29 @@ module dog_filter_tb;
     scan_in = '0;
     rst_n = 1'b0;
     preloading = 0;
+  endtask
+
+  // Shift the state that a reset leaves back out
+  // The reset lasts +reset_cycles edges. The first CAPTURE line shows
+  // scan_out after its last edge, and each later line one shift further.
+  task automatic scan_capture(input int capture_cycles);
+    int reset_cycles;
+    if (!$value$plusargs("reset_cycles=%d", reset_cycles) || reset_cycles < 1) begin
+      fail("a scan capture needs +reset_cycles=N");
+      return;
+    end
+    reset_edges_left = reset_cycles;
+    wait (rst_n);
+    @(negedge clk);
+    preloading = 1;
+    scan_en = 1'b1;
+    $display("scan capture: %0d shift cycles after a reset of %0d cycles", capture_cycles, reset_cycles);
+    for (int shift = 1; shift <= capture_cycles; shift++) begin
+      $display("CAPTURE %0d %b", shift, scan_out);
+      @(negedge clk);
+    end
+    $display("scan capture done");
+    $finish;
   endtask
 
   // Report progress between the edges
@@ -402,6 +438,8 @@ module dog_filter_tb;
 
 `ifdef SCAN_PRELOAD
     scan_preload();
+    if ($value$plusargs("capture=%d", capture_cycles))
+      scan_capture(capture_cycles);
 `endif
 
     // Offer the first beat during the power-on reset

@@ -61,6 +61,7 @@ def walk(block, index, limit):
     flops = 0
     inversions = 0
     crossings = []
+    order = []
     seen = set()
     while net is not None and flops <= limit:
         found = chain_loads(net)
@@ -72,11 +73,12 @@ def walk(block, index, limit):
         if kind == "port":
             if target != f"scan_out[{index}]":
                 return {"error": f"the chain ends on {target}"}
-            return {"flops": flops, "inversions": inversions, "crossings": crossings}
+            return {"flops": flops, "inversions": inversions, "crossings": crossings, "order": order}
         if kind == "flop":
             if target.getName() in seen:
                 return {"error": f"the chain loops at {target.getName()}"}
             seen.add(target.getName())
+            order.append(["flop", target.getName(), inversions])
             flops += 1
             inversions += 1
             net = target.findITerm("QN").getNet()
@@ -84,6 +86,7 @@ def walk(block, index, limit):
             inst = target.getInst()
             pin = target.getMTerm().getName()
             crossings.append([inst.getName(), inst.getMaster().getName(), int(re.search(r"\d+", pin).group())])
+            order.append(["block", inst.getName(), inversions, crossings[-1][2]])
             net = inst.findITerm(pin.replace("scan_in", "scan_out")).getNet()
     return {"error": f"the chain stops after {flops} flops"}
 
@@ -116,7 +119,8 @@ def main():
     chains = {}
     for index in indices:
         chains[index] = walk(block, index, limit)
-        print(f"chains: scan_in[{index}] {chains[index]}", flush=True)
+        summary = {key: value for key, value in chains[index].items() if key != "order"}
+        print(f"chains: scan_in[{index}] {summary}", flush=True)
 
     # List the masters that need a model
     masters = {inst.getMaster() for inst in block.getInsts()}
