@@ -259,8 +259,8 @@ def check_rows(shifts, rows):
     return []
 
 
-def judge_capture(result, shift_cycles, expected, capture_cycles, rows):
-    """Check a learning run and return the captured scan_out bits of each chain."""
+def judge_capture(result, shift_cycles, expected, capture_cycles, reset_cycles, rows):
+    """Check a capture run and return the captured scan_out bits of each chain."""
     lines = result["lines"]
     errors = list(result["errors"])
     if result["code"] != 0:
@@ -269,8 +269,8 @@ def judge_capture(result, shift_cycles, expected, capture_cycles, rows):
     errors += [f"unparsed line: {line}" for line in result["unparsed"]]
     preload_errors, _ = check_preload(lines["shift"], expected, shift_cycles)
     errors += preload_errors + check_rows(lines["shift"], rows)
-    if lines["capture_start"] != [(str(capture_cycles), str(LEARN_RESET_CYCLES))]:
-        errors.append(f"the capture of {capture_cycles} shifts after {LEARN_RESET_CYCLES} reset cycles was not reported")
+    if lines["capture_start"] != [(str(capture_cycles), str(reset_cycles))]:
+        errors.append(f"the capture of {capture_cycles} shifts after {reset_cycles} reset cycles was not reported")
     captured = lines["capture"]
     if [int(number) for number, _ in captured] != list(range(1, capture_cycles + 1)) or len(lines["capture_done"]) != 1:
         errors.append(f"{len(captured)} of {capture_cycles} capture lines")
@@ -292,7 +292,7 @@ def learn(binary, work, cwd, args, shift_cycles, expected):
         log(f"{label}: preload, reset for {LEARN_RESET_CYCLES} cycles, shift {capture_cycles} cycles out")
         result = simulate(binary, work, number, "smoke", shift_cycles, cwd, args.timeout, label,
                           [f"+preload={path}", f"+capture={capture_cycles}", f"+reset_cycles={LEARN_RESET_CYCLES}"])
-        errors, bits = judge_capture(result, shift_cycles, expected, capture_cycles, rows)
+        errors, bits = judge_capture(result, shift_cycles, expected, capture_cycles, LEARN_RESET_CYCLES, rows)
         if errors:
             raise CheckError(f"{label}: {errors[0]}")
         log(f"{label}: done in {result['seconds']:.0f} s")
@@ -332,6 +332,17 @@ def plan_targets(top_net, tile_net, learned):
         raise CheckError(f"{len(wrong)} reset flops do not read asserted after the reset, first {wrong[0]}")
     log(f"reset flops: {len(top_resets)} at the top, {len(tile_resets)} in each tile, all asserted after the reset")
 
+    # Check the learned state against the value that each flop's data input loads in reset
+    reset_values = {"top": top_net.reset_values(top_resets), "tile": tile_net.reset_values(tile_resets)}
+    expected = dict(reset_values["top"])
+    for tile in tiles:
+        expected.update({f"{tile}/{name}": value for name, value in reset_values["tile"].items()})
+    wrong = sorted(name for name, value in expected.items() if learned.get(name) != value)
+    if wrong:
+        raise CheckError(f"{len(wrong)} of {len(expected)} flops with a reset value in the netlist did not store it "
+                         f"after the reset, first {wrong[0]}")
+    log(f"{len(expected)} flops load a fixed value in reset, and every one stored it")
+
     # Plan each gate
     targets = []
     for level, netlist, instances, resets in (("top", top_net, [None], top_resets),
@@ -343,24 +354,27 @@ def plan_targets(top_net, tile_net, learned):
             values = dict(held)
             error = None
             counts = {"cone": len(info["cone"]), "clocked": len(info["clocked"]), "held": 0, "away": 0}
+            check = {}
             for instance in instances:
                 prefix = f"{instance}/" if instance else ""
                 local = {name[len(prefix):]: value for name, value in learned.items() if name.startswith(prefix)}
                 unchained = sorted((info["cone"] | info["clocked"]) - set(local))
                 if unchained:
                     raise CheckError(f"{prefix}{unchained[0]} is on no traced chain")
-                plan, error = gate_targets.plan_gate(netlist, gate, info, resets, local)
+                plan, error = gate_targets.plan_gate(netlist, info, resets, local, reset_values[level])
                 if error:
                     break
                 values.update({prefix + name: value for name, value in plan["held"].items()})
                 values.update({prefix + name: value for name, value in plan["away"].items()})
+                check.update({prefix + name: value for name, value in plan["check"].items()})
                 counts["held"] += len(plan["held"])
                 counts["away"] += len(plan["away"])
             label = f"{gate}" + (f" in {len(instances)} tiles" if instances != [None] else " at the top")
             log(f"target {label}: {counts['cone']} flops in the enable's cone, {counts['clocked']} clocked, "
-                f"{counts['held']} held at their reset value, {counts['away']} set away from it"
-                + (f"; {error}" if error else ""))
-            targets.append({"gate": gate, "label": label, "values": values, "error": error, "counts": counts})
+                f"{counts['held']} held at their reset value, {counts['away']} set away from it, {len(check)} "
+                f"with a reset value to check" + (f"; {error}" if error else ""))
+            targets.append({"gate": gate, "label": label, "values": values, "check": check, "error": error,
+                            "counts": counts})
     return targets
 
 
@@ -462,6 +476,7 @@ def main():
             if len(flops) != chain["flops"]:
                 raise CheckError(f"chain {index}: {len(flops)} flops listed, {chain['flops']} traced")
             layout[index] = (flops, chain["inversions"])
+        capture_cycles = longest
 
         # Learn the reset state, or take it from an earlier run
         state_path = os.path.join(work, "reset_state.json")
@@ -504,11 +519,33 @@ def main():
                                              random.Random(TARGET_SEED + number))
             path = os.path.join(work, f"target{number}.mem")
             write_rows(path, rows)
-            log(f"{label}: {target['label']}, {shift_cycles} shifts, reset {minimum_reset} cycles")
+            # Read the gate's flops back after a reset of the minimum length
+            log(f"{label}: {target['label']}, {shift_cycles} shifts, reset {minimum_reset} cycles, "
+                f"shift {capture_cycles} cycles out")
+            result = simulate(binary, work, number, args.test, shift_cycles, cwd, args.timeout, f"{label} capture",
+                              [f"+preload={path}", f"+capture={capture_cycles}", f"+reset_cycles={minimum_reset}"])
+            errors, bits = judge_capture(result, shift_cycles, expected, capture_cycles, minimum_reset, rows)
+            seconds = result["seconds"]
+            kept = None
+            if not errors:
+                stored = gate_targets.stored_values(layout, bits)
+                kept = sorted(name for name, value in target["check"].items() if stored[name] != value)
+                if kept:
+                    errors.append(f"{len(kept)} of {len(target['check'])} flops behind the gate kept a value other "
+                                  f"than their reset value, first {kept[0]}")
+                log(f"{label}: {len(target['check']) - len(kept)} of {len(target['check'])} flops behind the gate "
+                    f"hold their reset value after the reset")
+
+            # Run the frame from the same preload
+            log(f"{label}: {args.test} from the same preload")
             result = simulate(binary, work, number, args.test, shift_cycles, cwd, args.timeout, label,
                               [f"+preload={path}"])
-            errors, beats, cycles, compared = judge(result, meta, shift_cycles, expected, minimum_reset)
-            errors += check_rows(result["lines"]["shift"], rows)
+            frame_errors, beats, cycles, compared = judge(result, meta, shift_cycles, expected, minimum_reset)
+            frame_errors += check_rows(result["lines"]["shift"], rows)
+            result["seconds"] += seconds
+            result["kept"] = kept
+            result["frame_failed"] = bool(frame_errors)
+            errors += frame_errors
             targeted.append((number, target, errors, beats, cycles, result))
             for error in errors[:10]:
                 log(f"{label}: FAIL {error}")
@@ -534,9 +571,13 @@ def main():
             print(f"{head}, not run: {errors[0]}", flush=True)
             continue
         known = cycles if cycles is not None else "(unknown)"
-        run = f"stopped at cycle {known}" if errors else f"{known} cycles from reset"
+        run = f"stopped at cycle {known}" if result["frame_failed"] else f"{known} cycles from reset"
         matched = f"{beats if beats is not None else '(unknown)'} of {meta[1]} beats matched"
-        print(f"{head}, {run}, {matched}, {result['seconds']:.0f} s", flush=True)
+        checked = len(target["check"])
+        after = ("the capture failed" if result["kept"] is None
+                 else f"{checked - len(result['kept'])} of {checked} flops behind the gate hold their reset value")
+        print(f"{head}; after the {minimum_reset}-cycle reset {after}; frame {run}, {matched}; "
+              f"{result['seconds']:.0f} s", flush=True)
     log(f"{'PASS' if not failures else 'FAIL'} ({failures} failed) in {time.time() - started:.0f} s")
     return 1 if failures else 0
 

@@ -241,6 +241,17 @@ class Netlist:
                 changed = True
         return released
 
+    def reset_values(self, resets):
+        """Value that each flop loads while the reset is asserted, where its data input fixes one."""
+        asserted = {flop: 1 - value for flop, value in resets.items()}
+        memo = {}
+        values = {}
+        for flop in self.flops():
+            value = self.evaluate(self.pin_net(flop, "D"), asserted, memo)
+            if value is not None:
+                values[flop] = value
+        return values
+
     def cone(self, net):
         """Flops, ports and other sources that reach a net through logic alone."""
         flops, others = set(), set()
@@ -319,8 +330,8 @@ def analyze_gates(netlist, resets):
     return gates
 
 
-def plan_gate(netlist, gate, info, resets, learned):
-    """Flops to hold at their reset value and flops to set away from it, for one gate in one instance.
+def plan_gate(netlist, info, resets, learned, reset_values):
+    """Flops to hold at their reset value, flops to set away from it and flops to check after the reset.
 
     learned gives the value that each flop stores after the reset, None where the learning runs
     disagreed. The enable must read 0 with the reset released and the cone at its reset state, and 1
@@ -345,7 +356,8 @@ def plan_gate(netlist, gate, info, resets, learned):
             del held[flop]
     away = {flop: 1 - learned[flop] for flop in info["clocked"]
             if flop not in held and learned.get(flop) is not None}
-    return {"held": held, "away": away}, None
+    check = {flop: reset_values[flop] for flop in info["clocked"] if flop in reset_values}
+    return {"held": held, "away": away, "check": check}, None
 
 
 def chain_flops(chains, tile_chains, index):
@@ -379,7 +391,6 @@ def preload_rows(layout, shift_cycles, values, generator):
     columns = {}
     for index, (flops, _) in layout.items():
         column = [generator.getrandbits(1) for _ in range(shift_cycles)]
-        length = len(flops)
         for position, (name, inversions) in enumerate(flops, 1):
             if name in values:
                 column[shift_cycles - position] = values[name] ^ (inversions % 2)
