@@ -63,8 +63,9 @@ in which its fix is checked, and the table records no results.
      - serious
      - Every clock gate wrapper forces its enable while its unit is in reset.
      - Resets at the minimum length from random start states over several
-       seeds, the gate-level bench runs from random start states, and a
-       frame after the scan shift simulation
+       seeds, the gate-level bench runs from random start states and from a
+       preload for each clock gate in which only the reset term opens it,
+       and a frame after the scan shift simulation
    * - 4
      - A frame of 4,000 measurement beats followed by the next frame start
        leaves 24 cells a tile unread, so their sums carry into the next

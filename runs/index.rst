@@ -316,6 +316,17 @@ the stage does not give yet.
      - 0 (router); sign-off drc passes
      - 4,025
      - Tile ECO on the routed database
+   * - Gate-level frames, random and targeted preloads
+     - 039edd6 top, 6e5d744 tile (copies of the routed databases)
+     - both
+     - gate-level smoke frame, 23 seeds and 8 targeted runs pass; each targeted run fails on its gate's mutant
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Gate-level frames with targeted preloads
 
 Other records: Update lane: area and timing rework (unplaced
 estimates), Mutants at the first passing bench (the survivors, with later

@@ -132,13 +132,29 @@ something.
 - Three mutants survive: the sequencer's arming moves a header within a
   cycle the specification leaves free, and two were shown to change no
   output (run record Bench against the mutant survivors).
-- Review row 3's gate-level runs (`make gate-frame`): on the routed
-  netlists of 30c7024 and again of 039edd6, seeds 1 to 23 each shift random bits into all 26
-  chains, reset for the minimum 6 cycles and match all 3,073 beats of the
-  smoke frame. The runs are two-state and zero-delay. With the reset term
-  taken out of the predict stage's second clock gate in the tile netlist,
-  5 of 33 seeds failed (the frame hung), so a few seeds can miss it; with
-  it taken out of the update lanes' gate, 0 of 23 failed, because the
-  lanes' valids open that gate from almost any start. Rows 7 and 14 rest
-  on a tile assertion and on the link model, because the ports cannot show
-  the cycle or set up the race.
+- Review row 3's gate-level runs (`make gate-frame`): seeds 1 to 23 each
+  shift random bits into all 26 chains, reset for the minimum 6 cycles and
+  match all 3,073 beats of the smoke frame, on the routed netlists of
+  30c7024 and of 039edd6. A random start seldom closes a clock gate during
+  reset, so these seeds caught a gate without its reset term in 5 of 33
+  runs (the prediction stage's second gate) or in none of 23 (the update
+  lanes' gate). The run now adds one targeted run for each clock gate whose
+  enable has a reset term, eight in the tile (each applied in all six tiles
+  at once) and none at the top. It learns the state that a reset leaves by
+  shifting it out of the netlist, holds the flops in the cone of the gate's
+  enable at that state, so that only the reset term can open the gate, and
+  sets the flops behind the gate away from their reset values. After the
+  6-cycle reset it shifts the state out again and requires every flop behind
+  the gate that the netlist resets to hold its reset value, then runs the
+  smoke frame from the same preload. On copies of the routed databases of
+  the top at 039edd6 and the tile at 6e5d744, all 23 seeds and all eight
+  targeted runs pass, and each targeted run fails on a tile netlist with the
+  reset term taken out of its own gate's enable (run record Gate-level
+  frames with targeted preloads). From these preloads the frame alone
+  fails only for the two lane gates. For the receiver queues and the
+  prediction gates the unreset flops changed no output of the smoke frame,
+  and only the read-back catches them. Still uncovered: the runs are
+  two-state and zero-delay, the reset state is learned from the netlist
+  under test, and a gate's other enable terms are not targeted. Rows 7 and
+  14 rest on a tile assertion and on the link model, because the ports
+  cannot show the cycle or set up the race.
