@@ -316,6 +316,28 @@ the stage does not give yet.
      - 0 (router); sign-off drc passes
      - 4,025
      - Tile ECO on the routed database
+   * - Split nets chosen before the clock edits
+     - 6e5d744
+     - tile
+     - ECO route (0 violations), views, whole sign-off (slack passes; open on size)
+     - +3.5 (sign-off, SS)
+     - 0.0
+     - +1.8 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off routing and DRC pass
+     - 13,995 (54.6%)
+     - Tile ECO on the routed database
+   * - Top flop latency adjust 80 ps
+     - 6e5d744 (tile views of 6e5d744)
+     - top
+     - detailed route, whole sign-off in two runs (open on levels), flat timing met at SS and FF
+     - +37.9 (sign-off, SS)
+     - 0.0
+     - +1.6 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 4,066
+     - Tile ECO on the routed database
    * - Gate-level frames, random and targeted preloads
      - 039edd6 top, 6e5d744 tile (copies of the routed databases)
      - both

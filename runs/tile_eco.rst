@@ -315,3 +315,104 @@ taps at 180 ps, but flat sign-off timing reads them about 234 ps late (the
 tiles' flops at 485.7 ps against 251.7 ps in the tile alone), as before the
 change, so the clock balance aims low. Skew is 95.0 ps against the 100 ps
 limit; ``TOP_FLOP_LATENCY_ADJUST`` (47 ps) is due to be fitted again.
+
+Split nets chosen before the clock edits
+----------------------------------------
+
+In the tile of commit 039edd6 both setup misses ran through
+``place11637`` (``net11631``, 44 loads), which read 68.7 ps in the ECO's
+own view before its edits but 134.0 ps in sign-off. The split step had
+chosen its nets after the clock edits, when those paths sat over the
+margin. Commit 6e5d744 chooses the nets before the clock edits, on paths
+up to 15 ps over the setup margin with an own delay over 60 ps. From the
+same routed database the ECO split 13 nets with 63 buffers
+(``net11631`` in 4 groups, ``net9354`` with 35 loads at 102.0 ps the
+slowest), moved 35 clock pins and put 1,313 hold buffers in chains at
+1,068 endpoints. The whole tile routed again with 0 violations in one
+round (45 min 54 s at eight threads, 32.2 GB peak), and the flow's final
+report read setup +7.3 ps. The whole sign-off then ran on it
+(``signoff run signoff/dog_tile.toml -j 6``), and slack again in a run of
+its own with ``--record`` once its pending row had been taken out. A
+second whole run (``-j 4``) then read SIGNOFF OPEN, 27 checks passed and
+open on size only.
+
+.. code-block:: text
+
+   PASS  slack        36 of 37 items passed, 486 s
+           fail pending/*: nothing fails under the pending row dog_tile:slack: remove the row
+   SIGNOFF FAIL dog_tile (not signed off): 26 passed; failed: slack; open: size
+   ...
+   SIGNOFF OPEN dog_tile (not signed off): 27 passed; open: size
+
+The top was then built from synthesis on this tile's views with the flop
+latency adjust of 80 ps (``make top-route top-bumps top-taps``, detailed
+route 0 violations). The clock balance step aimed the top's flops at
+530.8 ps and placed them at 520.9 ps with 6 delay buffers. The top ran
+every sign-off check but drc with ``--record``, and drc in a run of its
+own (``--only drc -j 7``), which passes on 694 of the die's 3,468 windows
+in 78 min. Scan shift passes on all four chains of the tile (378 s) and
+all 26 of the top (1,327 s), and the gate-level frame passes all 23 seeds
+and all eight targeted runs on the routed netlists of both levels
+(1,711 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 039edd6
+     - Commit 6e5d744
+   * - Tile setup at SS / TT / FF (ps)
+     - -1.5 / +72.0 / +100.2
+     - +3.5 / +74.5 / +102.5
+   * - Tile hold at SS / TT / FF (ps)
+     - +32.0 / +15.5 / +2.2
+     - +31.7 / +14.8 / +1.8
+   * - Tile worst setup path at SS
+     - ``slot_data[45]`` through ``place11637``
+     - input ``meas_valid`` to ``meas_data_q[12]``
+   * - Tile clock alone at SS
+     - 337.5 ps, skew 85.8 ps
+     - 337.8 ps, skew 86.6 ps
+   * - Tile hold buffers, SLVT
+     - 4.38%, 1.21%
+     - 4.38% (8,402), 1.21% of 101,546
+   * - Top setup at SS / TT / FF (ps)
+     - +28.2 / +124.7 / +175.5
+     - +37.9 / +139.2 / +187.9
+   * - Top hold at SS / TT / FF (ps)
+     - +31.8 / +13.0 / +3.0
+     - +13.9 / +5.4 / +1.6
+   * - Top clock slew at TT
+     - 34.2 ps
+     - 38.6 ps
+   * - Flat insertion and skew at SS
+     - 574.0 ps, 95.0 ps
+     - 571.7 ps, 89.7 ps
+   * - Top flops, tile flops flat at SS (late)
+     - 478.9 to 507.7, 485.7 to 574.0 ps
+     - 502.1 to 530.3, 482.0 to 571.7 ps
+   * - Flat tile-to-tile setup / hold at SS (ps)
+     - +335.3 / +181.8
+     - +349.5 / +180.3
+   * - Flat tile-to-tile setup / hold at FF (ps)
+     - +538.1 / +77.3
+     - +552.3 / +78.0
+   * - Flat whole design at SS (ps)
+     - -2.3 / +32.0
+     - +3.9 / +12.5
+   * - Flat whole design at FF (ps)
+     - +131.4 / +2.2
+     - +157.4 / +1.8
+   * - Top hold buffers, SLVT
+     - 3.69%, 1.40%
+     - 4.75% (2,650), 1.36% of 29,163
+
+The top's flops now arrive 23 ps later, inside the tiles' own spread, and
+the earliest sinks are the tiles' lane flops
+(``g_lane[0].u_lane.moments_5[23]`` at 482.0 ps). Skew fell 5.3 ps. The
+later top flops cost the top's own hold at SS 18 ps, on input paths
+(``out_ready`` at +13.9 ps), whose launch does not move with the tree. Hold
+at FF stays the thinnest margin at both levels (+1.8 ps flat, on the
+tile's scan path into ``slot_data[46]``), inside the 4 to 6 ps by which
+flat timing has read hold worse than the block alone on other designs,
+though here the flat figure equals the tile's own.

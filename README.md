@@ -12,7 +12,7 @@ the measurement stream, sequences the frame and collects the posterior grid.
 
 ![Routed tile](runs/tile_routed.png)
 
-The picture shows the routed tile of commit 039edd6 after its ECO stage
+The picture shows the routed tile of commit 6e5d744 after its ECO stage
 (206.1 x 209.5 um): the SRAM columns at the west edge, in the middle and at
 the east side, each with its state macro below a 29 um gap and its
 accumulator above it, and the logic regions between them. The routed top
@@ -25,40 +25,37 @@ The RTL is frozen at commit 624cf2a, with the outlines in the specification's
 section RTL freeze. CI runs the coverage check from there on.
 
 The design is not signed off. The figures below come from the run record
-Tile ECO on the routed database (section Split nets and the H-tree's wide
-rule): the tile at commit 039edd6, routed and repaired by its ECO stage,
-and the top with the flow inputs of that commit on that tile's views,
-routed with 0 router violations. The tile's whole sign-off passes 26
-checks, drc and routing among them, and is open on size and on slack
-(setup -1.5 ps at SS on two bank slot data flops). The top's sign-off ran
-every check but drc: slack and clocks pass, and it is open on levels. Its
-drc, run on its own, passes. Where a figure comes from an earlier run,
-the table says so. Two later changes, to the tile ECO's net split step and
-to the top's flop latency target (commit 6e5d744, Open items), have not
-run yet.
+Tile ECO on the routed database (section Split nets chosen before the
+clock edits): the tile at commit 6e5d744, routed and repaired by its ECO
+stage, and the top with the flow inputs of that commit on that tile's
+views, routed with 0 router violations. The tile's whole sign-off passes
+every check but size, on which it is open. The top's sign-off ran every
+check but drc in one run and drc in a run of its own: it is open on levels
+only, because the tile is open on size. Flat timing of both levels meets
+at SS and FF. Where a figure comes from an earlier run, the table says so.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | sign-off setup: tile -1.5 ps at SS (2 endpoints at `g_bank[3]` slot data, -2.6 ps in all): **not met**, +72.0 at TT, +100.2 at FF, shift +9.09 ns; top +28.2 ps at SS, +124.7 at TT, +175.5 at FF | sign-off runs of both levels |
-| Hold at SS and FF | sign-off hold: tile +32.0 ps at SS, +15.5 at TT, +2.2 at FF; top +31.8 ps at SS, +13.0 at TT, +3.0 at FF | sign-off runs of both levels |
+| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | sign-off setup: tile +3.5 ps at SS, +74.5 at TT, +102.5 at FF, shift +9.09 ns; top +37.9 ps at SS, +139.2 at TT, +187.9 at FF | sign-off runs of both levels |
+| Hold at SS and FF | sign-off hold: tile +31.7 ps at SS, +14.8 at TT, +1.8 at FF; top +13.9 ps at SS, +5.4 at TT, +1.6 at FF | sign-off runs of both levels |
 | Frame within 8,000 cycles | 5,582 (workload, two frames), 6,272 (converging motion at the clamp) | `signoff run --only bench` |
 | Bench, bit exact against the model | 11 of 11 bench items pass in the tile's and the top's sign-off runs | `signoff run` (bench) |
 | Mutants: 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (3 survivors, 2 shown to change no output) | `signoff run --only mutants` |
 | Coverage 90% of lines and branches | 100% of 1,254 lines and 482 branches | `signoff run --only coverage` |
 | Tile cells (planned 52,000, at most 1.5 times) | 86,258 logic cells (93,319 in all) after synthesis: **not met** | `signoff run --only size` |
-| Tile utilization 53% | 52.0% placed, 54.54% routed (top 79.21% of its core with the tiles as macros) | `scripts/utilization.py` |
+| Tile utilization 53% | 52.0% placed, 54.55% routed (top 79.23% of its core with the tiles as macros) | `scripts/utilization.py` |
 | Tile outline roughly square | 206.064 x 209.520 um die, 43,174.5 um2, fixed at RTL freeze | tile floorplan |
 | Top outline | 502.956 x 671.760 um die, 337,865.7 um2 (two columns of three tiles), fixed at RTL freeze | top floorplan |
-| Tap arrivals within 10 ps | 0.84 ps at SS (179.9 to 180.7 ps), 0.91 ps at FF, at global route | `scripts/tap_report.tcl` (`make top-taps`) |
-| Flat timing of both levels at SS and FF | tile-to-tile paths met: setup +335.3 ps and hold +181.8 ps at SS, +538.1 and +77.3 ps at FF; whole design met at FF (+131.4, +2.2 ps); at SS -2.3 ps setup inside each tile, on the tile's own miss: **not met** | `scripts/flat_timing.tcl` on both sign-off runs |
-| Insertion at most 595 ps, skew 100 ps | flat at SS: insertion 574.0 ps, skew 95.0 ps, met; the tile alone 337.5 ps and 85.8 ps | `scripts/clock_report.tcl` |
-| SLVT at most 35% of cells | tile 1.21% of 101,498 cells, top 1.40% of 28,574 | `scripts/vt_mix.py` |
-| Hold buffers under 10% of cell area | tile 4.38% (8,402 buffers, 612.7 um2); top 3.69% (2,037 buffers, 148.5 um2) | `scripts/hold_buffers.py` |
-| Static IR drop 3% (1% tile, 2% top) | tile 0.52% (3.6 mV); top 1.24% on VDD and 1.29% on VSS, fed at the bumps with each tile at its run's 71.9 mW; added across the levels 1.76% on VDD and 1.74% on VSS | sign-off runs of both levels; `scripts/ir_levels.py` |
+| Tap arrivals within 10 ps | 0.84 ps at SS (180.0 to 180.9 ps), 0.91 ps at FF, at global route | `scripts/tap_report.tcl` (`make top-taps`) |
+| Flat timing of both levels at SS and FF | tile-to-tile paths: setup +349.5 ps and hold +180.3 ps at SS, +552.3 and +78.0 ps at FF; whole design: +3.9 and +12.5 ps at SS, +157.4 and +1.8 ps at FF; met | `scripts/flat_timing.tcl` on both sign-off runs |
+| Insertion at most 595 ps, skew 100 ps | flat at SS: insertion 571.7 ps, skew 89.7 ps, met (top flops 502.1 to 530.3 ps, tile flops 482.0 to 571.7 ps); the tile alone 337.8 ps and 86.6 ps | `scripts/clock_report.tcl` |
+| SLVT at most 35% of cells | tile 1.21% of 101,546 cells, top 1.36% of 29,163 | `scripts/vt_mix.py` |
+| Hold buffers under 10% of cell area | tile 4.38% (8,402 buffers, 612.7 um2); top 4.75% (2,650 buffers, 193.2 um2) | `scripts/hold_buffers.py` |
+| Static IR drop 3% (1% tile, 2% top) | tile 0.52% on VDD and 0.45% on VSS; top 1.24% on VDD and 1.29% on VSS, fed at the bumps with each tile at its run's 71.9 mW; added across the levels 1.76% on VDD and 1.73% on VSS | sign-off runs of both levels; `scripts/ir_levels.py` |
 | Scan chains shift | tile: 4 chains of 3,315 or 3,316 flops pass, 0 bits wrong; top: all 26 chains pass, 0 bits wrong | `scripts/scan_shift.py` |
 | No control output unknown after reset | 69 control outputs known for 400 cycles after a 6-cycle reset | `scripts/four_state.py` (in CI) |
 | Global route overflow | 0 at both levels | flow logs |
-| DRC, LVS, antennas | tile: 0 router violations counted (one reported without a wire, see Open items), sign-off routing, DRC and LVS pass; top: 0 router violations, sign-off routing, LVS and drc pass (drc on 694 of its 3,468 windows, 81 min at eight threads, in a run of its own); ASAP7 has no antenna rules | sign-off runs of both levels |
+| DRC, LVS, antennas | tile: 0 router violations, sign-off routing, DRC and LVS pass; top: 0 router violations, sign-off routing, LVS and drc pass (drc on 694 of its 3,468 windows, 78 min at seven threads, in a run of its own); ASAP7 has no antenna rules | sign-off runs of both levels |
 
 ## Using the repository
 
@@ -98,35 +95,29 @@ something.
 
 ## Open items
 
-- The tile misses setup by 1.5 ps at SS (sign-off on the tile of
-  039edd6) on `g_bank[3].u_bank_unit.slot_data[45]` and by 1.1 ps on
-  `[3]`, which flat timing shows in every tile (-2.3 ps). Both are
-  launched through `place11637` (44 loads, 134.0 ps), which the ECO's
-  net split step did not take, because it chose its nets after the clock
-  edits; sign-off read these paths about 10 ps worse than the ECO after
-  the whole tile was routed again. The ECO now chooses the split nets
-  before the clock edits, on paths up to 15 ps over the setup margin and
-  with an own delay over 60 ps (commit 6e5d744); this has not run yet.
-  Tile hold at FF is +2.2 ps, on a scan path into `slot_data[46]`, a flop
-  that the ECO moved to a later leaf.
-- The tile's ECO route of 30c7024 reported one M2 spacing violation
-  without a wire of the named net (left uncounted, in
-  `5_5_eco_route_unconfirmed.rpt`); the route of 039edd6 ended with none.
-- The top's flops arrive at 478.9 to 507.7 ps flat at SS, the tiles' at
-  485.7 to 574.0 ps: skew is 95.0 ps against 100. The clock balance aims
-  the top's flops at the taps' global-route estimate (180 ps with the
-  tree's wide rule), while flat timing reads the taps about 54 ps later.
-  `TOP_FLOP_LATENCY_ADJUST` is now 80 ps, 33 ps over the 47 ps fitted on
-  the 64 nm tree (commit 6e5d744); this has not run yet.
+- The tile is open on size: 86,258 logic cells against the 78,000 that
+  the size check allows (the planned 52,000 and half again). The RTL is
+  frozen, so this stays open, and with it the top's levels check, which
+  needs a tile sign-off run that says PASS.
+- Hold at FF is the thinnest margin at both levels: +1.8 ps in the tile
+  (a scan path into `g_bank[3].u_bank_unit.slot_data[46]`, a flop that the
+  ECO moved to a later leaf), +1.6 ps at the top and +1.8 ps flat. Setup
+  at SS is +3.5 ps in the tile (the input `meas_valid` to
+  `meas_data_q[12]`, against its port budget) and +3.9 ps flat.
+- The top's hold at SS fell from +31.8 to +13.9 ps (input `out_ready`)
+  when the flop latency adjust rose from 47 to 80 ps, because the top's
+  flops now arrive 23 ps later; skew fell from 95.0 to 89.7 ps.
+- Synthesis of the top merges the six per-tile reset flops of
+  `u_reset` into one, `u_reset.tile_rst_n[0]`, which reaches all six tiles
+  through a buffer tree. The RTL gives each tile its own copy beside the
+  tile. Timing meets with the merged flop; keeping the copies needs a
+  synthesis setting that the flow does not have yet.
 - The H-tree is routed globally without its 160 nm rule (the global router
   read a demand of 99 tracks against 22 at the root buffer with it, and
   stopped); the rule is on for the parasitic estimates and the detailed
   router (`flow/dog_filter/tree_rule.tcl`). Sign-off's routing check
   notes that nets with a non-default rule were held to the LEF's spacing,
   not to that rule's.
-- The levels check of the top needs a tile sign-off run that says PASS,
-  and the tile is open on size: 86,258 logic cells against the 78,000
-  that the size check allows.
 - The bench takes 26.5 to 30.3 s, but once 39.7 s while the machine's load
   rose, close to the 40 s asked.
 - Three mutants survive: the sequencer's arming moves a header within a
@@ -135,7 +126,7 @@ something.
 - Review row 3's gate-level runs (`make gate-frame`): seeds 1 to 23 each
   shift random bits into all 26 chains, reset for the minimum 6 cycles and
   match all 3,073 beats of the smoke frame, on the routed netlists of
-  30c7024 and of 039edd6. A random start seldom closes a clock gate during
+  30c7024, of 039edd6 and of 6e5d744. A random start seldom closes a clock gate during
   reset, so these seeds caught a gate without its reset term in 5 of 33
   runs (the prediction stage's second gate) or in none of 23 (the update
   lanes' gate). The run now adds one targeted run for each clock gate whose
@@ -147,8 +138,10 @@ something.
   6-cycle reset it shifts the state out again and requires every flop behind
   the gate that the netlist resets to hold its reset value, then runs the
   smoke frame from the same preload. On copies of the routed databases of
-  the top at 039edd6 and the tile at 6e5d744, all 23 seeds and all eight
-  targeted runs pass, and each targeted run fails on a tile netlist with the
+  the top at 039edd6 and the tile at 6e5d744, and again on the routed
+  netlists of both levels at 6e5d744 (1,711 s at four jobs), all 23 seeds
+  and all eight targeted runs pass, and each targeted run fails on a tile
+  netlist with the
   reset term taken out of its own gate's enable (run record Gate-level
   frames with targeted preloads). From these preloads the frame alone
   fails only for the two lane gates. For the receiver queues and the
