@@ -1187,7 +1187,10 @@ Both tile counts are far above the estimate, and six tiles bring the total
 nearer 222,000 than eight, so ``N_TILES`` is 6. The grid then has 96 rows and
 64 columns, the update takes 3,072 beats and the workload's frames take up to
 5,664 cycles (5,582 in the two frames that the bench now runs). The tile is still above the 78,000 cells that the sign-off size check
-allows for its planned 52,000, and that miss is open.
+allows for its planned 52,000, and that miss is open. No synthesis setting
+brings it under the limit (at best 83,961 logic cells, run record Tile size
+under synthesis settings), because the count is set by the two update
+half-lanes.
 
 Verification and sign-off
 =========================

@@ -349,6 +349,17 @@ the stage does not give yet.
      - --
      - --
      - Gate-level frames with targeted preloads
+   * - Synthesis settings against the size limit (ten variants)
+     - ace5a8a (RTL of 624cf2a)
+     - tile
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 18,366 to 20,419 (synthesis); logic cells 83,961 at best
+     - Tile size under synthesis settings
 
 Other records: Update lane: area and timing rework (unplaced
 estimates), Mutants at the first passing bench (the survivors, with later

@@ -96,9 +96,13 @@ something.
 ## Open items
 
 - The tile is open on size: 86,258 logic cells against the 78,000 that
-  the size check allows (the planned 52,000 and half again). The RTL is
-  frozen, so this stays open, and with it the top's levels check, which
-  needs a tile sign-off run that says PASS.
+  the size check allows (the planned 52,000 and half again). Ten synthesis
+  settings on the frozen RTL gave at best 83,961 (run record Tile size
+  under synthesis settings), so the fix lies in the RTL, most likely one
+  update lane at a three-cycle slot in place of two half-lanes at four.
+  That is an architecture change after RTL freeze and has not been made.
+  The miss stays open, and with it the top's levels check, which needs a
+  tile sign-off run that says PASS.
 - Hold at FF is the thinnest margin at both levels: +1.8 ps in the tile
   (a scan path into `g_bank[3].u_bank_unit.slot_data[46]`, a flop that the
   ECO moved to a later leaf), +1.6 ps at the top and +1.8 ps flat. Setup
