@@ -56,7 +56,7 @@ TILE_VIEW_INPUTS = build/dog_tile/$(TILE_VIEW_STAGE).stamp scripts/tile_clock_me
 
 # Top inputs by stage
 TOP_SYNTH_INPUTS = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) build/dog_tile/views.stamp \
-	constraints/dog_filter.sdc flow/dog_filter/config.mk $(COMMON_HOOKS)
+	constraints/dog_filter.sdc flow/dog_filter/config.mk flow/dog_filter/keep_reset.tcl $(COMMON_HOOKS)
 TOP_PLACE_INPUTS = build/dog_filter/synth.stamp flow/dog_filter/pins.tcl flow/dog_filter/macros.tcl \
 	flow/dog_filter/pdn.tcl flow/dog_filter/pdn_clean.tcl flow/top_floorplan.py $(TOP_SYNTH_INPUTS)
 

@@ -16,6 +16,7 @@ export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 909
+export SYNTH_CANONICALIZE_TCL = flow/dog_filter/keep_reset.tcl
 
 # Tile views
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/dog_tile.lef

@@ -111,11 +111,15 @@ something.
 - The top's hold at SS fell from +31.8 to +13.9 ps (input `out_ready`)
   when the flop latency adjust rose from 47 to 80 ps, because the top's
   flops now arrive 23 ps later; skew fell from 95.0 to 89.7 ps.
-- Synthesis of the top merges the six per-tile reset flops of
-  `u_reset` into one, `u_reset.tile_rst_n[0]`, which reaches all six tiles
-  through a buffer tree. The RTL gives each tile its own copy beside the
-  tile. Timing meets with the merged flop; keeping the copies needs a
-  synthesis setting that the flow does not have yet.
+- In the top of 6e5d744, synthesis merged the six per-tile reset flops
+  of `u_reset` into one, `u_reset.tile_rst_n[0]`, which reaches all six
+  tiles through a buffer tree, while the RTL gives each tile its own copy.
+  Timing met with the merged flop. The top's synthesis now marks the
+  reset pipeline's flops to keep
+  (`flow/dog_filter/keep_reset.tcl`), and its netlist has all six copies
+  (`make top-synth` and the top's early sign-off, on the placed tile's
+  views). The top has not yet been placed, routed or signed off with
+  them, so the top's figures above are from the merged flop.
 - The H-tree is routed globally without its 160 nm rule (the global router
   read a demand of 99 tracks against 22 at the root buffer with it, and
   stopped); the rule is on for the parasitic estimates and the detailed
