@@ -150,3 +150,101 @@ input path above.
 Not run or not finished: the top's drc, started in a run of its own, had
 not ended when this record was written. The top's record check was not run,
 so its figures in runs/signoff.csv are those of commit e20bcef.
+
+Rebuild on a new machine at commit a2a2c0b
+------------------------------------------
+
+Every result was built again on a new machine with an empty build folder,
+at commit a2a2c0b: ``make ci`` first (which builds the tile through
+placement), then ``make signoff`` with the same thread counts (four for the
+flow, eight for the tile's detailed routing). The run was stopped once by
+mistake in the top's global route and resumed with ``make top-route
+top-bumps``, which kept every finished stage by its content stamp and
+reran the top's global route. The sign-off runs and the project's scripts
+were then started by hand, side by side, instead of in the order that
+``make signoff`` runs them. The tile's inputs are those of commit 6e5d744.
+The top's only change is that its synthesis keeps the six per-tile reset
+flops (``flow/dog_filter/keep_reset.tcl``), which it used to merge into one.
+
+The tile came out the same as before. Its routed picture is byte for byte
+the one of 6e5d744, and its whole sign-off gave the same figures: SIGNOFF
+OPEN, 27 checks passed, open on size alone, setup +3.5 ps at SS, hold
++1.8 ps at FF, 71.89 mW. A first whole run of the tile, started beside the
+top's detailed route, lost its routing check when memory ran out:
+
+.. code-block:: text
+
+   ERROR routing      5 of 6 items passed, 973 s
+           error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 86 STEP 2428 ;; ...
+   SIGNOFF FAIL dog_tile (not signed off): 26 passed; failed: routing; open: size
+
+The second whole run, after the route had ended, gave the verdict above.
+
+In the top, each reset copy is placed in the spine at the height of its
+tile's row (y = 73 to 76 um, 294 um and 514 um), instead of one flop for
+all six. The top routed with 0 violations. Its sign-off ran every check but
+drc in one run (``--record``) and drc in a run of its own.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 167 s
+           fail slew/func/SS: 1 pins over; worst u_distribute.row_cfg[0][79]$_DFF_P_/D 0.345 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst u_distribute.row_cfg[0][79]$_DFF_P_/D 0.345 ns (at most 0.32)
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL dog_filter (not signed off): 26 passed; failed: electrical; open: levels; ... not run: drc
+
+The drc run passed on 694 of the die's 3,468 windows in 75 minutes at
+seven threads. The scan shift passed on all 26 chains of the top and all
+four of the tile, and the flat timing, clock, IR, Vt, hold-buffer and
+utilization scripts passed on these runs.
+
+The slew miss is on one data pin. ``place6929`` (BUFx3) drives it through
+30 fF of routed wire, with 110 ps of wire delay, on a path with 464 ps of
+setup slack. The top has no ECO stage after routing, so the pin stays over
+the limit and is listed in signoff/pending (``--only electrical`` then
+reads OPEN). A buffer on that wire, or a
+larger driver, placed and routed by an ECO stage like the tile's, is the
+fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top of 6e5d744 (merged reset flop)
+     - Top of a2a2c0b (six reset copies)
+   * - Setup at SS / TT / FF (ps)
+     - +37.9 / +139.2 / +187.9
+     - +38.5 / +139.5 / +188.7
+   * - Hold at SS / TT / FF (ps)
+     - +13.9 / +5.4 / +1.6
+     - +31.3 / +13.3 / +4.0
+   * - Shift setup at SS
+     - --
+     - +7.99 ns
+   * - Worst data slew at SS
+     - under 0.32 ns
+     - 0.345 ns on one pin
+   * - Power, IR drop (VDD, VSS)
+     - 445.9 mW; 1.24%, 1.29%
+     - 446.1 mW; 1.24%, 1.29%
+   * - Tap spread at SS, FF (global route)
+     - 0.84, 0.91 ps
+     - 0.84, 0.91 ps
+   * - Flat tile-to-tile at SS, FF (setup / hold, ps)
+     - +349.5 / +180.3, +552.3 / +78.0
+     - +349.3 / +180.3, +552.1 / +77.9
+   * - Flat whole design at SS, FF (setup / hold, ps)
+     - +3.9 / +12.5, +157.4 / +1.8
+     - +3.9 / +29.6, +159.4 / +1.8
+   * - Flat insertion and skew at SS
+     - 571.7 ps, 89.7 ps
+     - 573.4 ps, 89.9 ps
+   * - Static drop added across the levels (VDD, VSS)
+     - 1.76%, 1.73%
+     - 1.76%, 1.73%
+   * - Hold buffers, SLVT
+     - 4.75% (2,650), 1.36% of 29,163
+     - 4.72% (2,649), 2.24% of 29,456
+   * - Scan shift, top and tile
+     - 26 and 4 chains pass
+     - 26 chains pass (1,199 s), 4 chains pass (282 s), 0 bits wrong

@@ -360,6 +360,28 @@ the stage does not give yet.
      - --
      - 18,366 to 20,419 (synthesis); logic cells 83,961 at best
      - Tile size under synthesis settings
+   * - Rebuild on a new machine, tile
+     - a2a2c0b
+     - tile
+     - detailed route and ECO, whole sign-off (open on size), same figures as 6e5d744
+     - +3.5 (sign-off, SS)
+     - 0.0
+     - +1.8 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off routing and DRC pass
+     - 13,995 (54.6%)
+     - Both levels rebuilt from an empty build
+   * - Rebuild on a new machine, top with six reset copies
+     - a2a2c0b (tile views of a2a2c0b)
+     - top
+     - detailed route, sign-off in two runs (fails electrical on one slew pin, open on levels), flat timing met at SS and FF
+     - +38.5 (sign-off, SS)
+     - 0.0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 4,093
+     - Both levels rebuilt from an empty build
 
 Other records: Update lane: area and timing rework (unplaced
 estimates), Mutants at the first passing bench (the survivors, with later

@@ -1,17 +1,17 @@
 name,figure,value
 dog_filter,bench_frame_cycles,5582
-dog_filter,cell_area_um2,4065.79
+dog_filter,cell_area_um2,4092.49
 dog_filter,core_area_um2,332810
 dog_filter,die_area_um2,337866
 dog_filter,excepted_endpoints,52
 dog_filter,exceptions,3
-dog_filter,hold_slack_ns,0.001582
+dog_filter,hold_slack_ns,0.003958
 dog_filter,period_ns,0.909
-dog_filter,power_mw,445.933
-dog_filter,setup_slack_ns,0.037904
-dog_filter,synth_cells,25338
-dog_filter,timed_endpoints,25896
-dog_filter,wire_length_um,408629
+dog_filter,power_mw,446.116
+dog_filter,setup_slack_ns,0.038459
+dog_filter,synth_cells,25339
+dog_filter,timed_endpoints,25916
+dog_filter,wire_length_um,410228
 dog_tile,bench_frame_cycles,5582
 dog_tile,cell_area_um2,13985.7
 dog_tile,core_area_um2,41397.9

@@ -12,7 +12,7 @@ the measurement stream, sequences the frame and collects the posterior grid.
 
 ![Routed tile](runs/tile_routed.png)
 
-The picture shows the routed tile of commit 6e5d744 after its ECO stage
+The picture shows the routed tile of commit a2a2c0b after its ECO stage
 (206.1 x 209.5 um): the SRAM columns at the west edge, in the middle and at
 the east side, each with its state macro below a 29 um gap and its
 accumulator above it, and the logic regions between them. The routed top
@@ -25,19 +25,21 @@ The RTL is frozen at commit 624cf2a, with the outlines in the specification's
 section RTL freeze. CI runs the coverage check from there on.
 
 The design is not signed off. The figures below come from the run record
-Tile ECO on the routed database (section Split nets chosen before the
-clock edits): the tile at commit 6e5d744, routed and repaired by its ECO
-stage, and the top with the flow inputs of that commit on that tile's
-views, routed with 0 router violations. The tile's whole sign-off passes
-every check but size, on which it is open. The top's sign-off ran every
-check but drc in one run and drc in a run of its own: it is open on levels
-only, because the tile is open on size. Flat timing of both levels meets
-at SS and FF. Where a figure comes from an earlier run, the table says so.
+Both levels rebuilt from an empty build (section Rebuild on a new machine
+at commit a2a2c0b): both levels built again from committed files at commit
+a2a2c0b, the tile routed and repaired by its ECO stage and the top on that
+tile's views, each routed with 0 router violations. The tile came out the
+same as at commit 6e5d744, and its whole sign-off passes every check but
+size, on which it is open. The top's sign-off ran every check but drc in
+one run and drc in a run of its own. It fails electrical on one data pin's
+slew at SS, which is listed as a miss, and is open on levels, because the
+tile is open on size. Flat timing of both levels meets at SS and FF. Where
+a figure comes from an earlier run, the table says so.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | sign-off setup: tile +3.5 ps at SS, +74.5 at TT, +102.5 at FF, shift +9.09 ns; top +37.9 ps at SS, +139.2 at TT, +187.9 at FF | sign-off runs of both levels |
-| Hold at SS and FF | sign-off hold: tile +31.7 ps at SS, +14.8 at TT, +1.8 at FF; top +13.9 ps at SS, +5.4 at TT, +1.6 at FF | sign-off runs of both levels |
+| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | sign-off setup: tile +3.5 ps at SS, +74.5 at TT, +102.5 at FF, shift +9.09 ns; top +38.5 ps at SS, +139.5 at TT, +188.7 at FF, shift +7.99 ns | sign-off runs of both levels |
+| Hold at SS and FF | sign-off hold: tile +31.7 ps at SS, +14.8 at TT, +1.8 at FF; top +31.3 ps at SS, +13.3 at TT, +4.0 at FF | sign-off runs of both levels |
 | Frame within 8,000 cycles | 5,582 (workload, two frames), 6,272 (converging motion at the clamp) | `signoff run --only bench` |
 | Bench, bit exact against the model | 11 of 11 bench items pass in the tile's and the top's sign-off runs | `signoff run` (bench) |
 | Mutants: 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (3 survivors, 2 shown to change no output) | `signoff run --only mutants` |
@@ -47,15 +49,15 @@ at SS and FF. Where a figure comes from an earlier run, the table says so.
 | Tile outline roughly square | 206.064 x 209.520 um die, 43,174.5 um2, fixed at RTL freeze | tile floorplan |
 | Top outline | 502.956 x 671.760 um die, 337,865.7 um2 (two columns of three tiles), fixed at RTL freeze | top floorplan |
 | Tap arrivals within 10 ps | 0.84 ps at SS (180.0 to 180.9 ps), 0.91 ps at FF, at global route | `scripts/tap_report.tcl` (`make top-taps`) |
-| Flat timing of both levels at SS and FF | tile-to-tile paths: setup +349.5 ps and hold +180.3 ps at SS, +552.3 and +78.0 ps at FF; whole design: +3.9 and +12.5 ps at SS, +157.4 and +1.8 ps at FF; met | `scripts/flat_timing.tcl` on both sign-off runs |
-| Insertion at most 595 ps, skew 100 ps | flat at SS: insertion 571.7 ps, skew 89.7 ps, met (top flops 502.1 to 530.3 ps, tile flops 482.0 to 571.7 ps); the tile alone 337.8 ps and 86.6 ps | `scripts/clock_report.tcl` |
-| SLVT at most 35% of cells | tile 1.21% of 101,546 cells, top 1.36% of 29,163 | `scripts/vt_mix.py` |
-| Hold buffers under 10% of cell area | tile 4.38% (8,402 buffers, 612.7 um2); top 4.75% (2,650 buffers, 193.2 um2) | `scripts/hold_buffers.py` |
+| Flat timing of both levels at SS and FF | tile-to-tile paths: setup +349.3 ps and hold +180.3 ps at SS, +552.1 and +77.9 ps at FF; whole design: +3.9 and +29.6 ps at SS, +159.4 and +1.8 ps at FF; met | `scripts/flat_timing.tcl` on both sign-off runs |
+| Insertion at most 595 ps, skew 100 ps | flat at SS: insertion 573.4 ps, skew 89.9 ps, met (top flops 501.2 to 542.1 ps, tile flops 483.6 to 573.4 ps); the tile alone 337.8 ps and 86.6 ps | `scripts/clock_report.tcl` |
+| SLVT at most 35% of cells | tile 1.21% of 101,546 cells, top 2.24% of 29,456 | `scripts/vt_mix.py` |
+| Hold buffers under 10% of cell area | tile 4.38% (8,402 buffers, 612.7 um2); top 4.72% (2,649 buffers, 193.1 um2) | `scripts/hold_buffers.py` |
 | Static IR drop 3% (1% tile, 2% top) | tile 0.52% on VDD and 0.45% on VSS; top 1.24% on VDD and 1.29% on VSS, fed at the bumps with each tile at its run's 71.9 mW; added across the levels 1.76% on VDD and 1.73% on VSS | sign-off runs of both levels; `scripts/ir_levels.py` |
-| Scan chains shift | tile: 4 chains of 3,315 or 3,316 flops pass, 0 bits wrong; top: all 26 chains pass, 0 bits wrong | `scripts/scan_shift.py` |
+| Scan chains shift | tile: 4 chains of 3,315 or 3,316 flops pass, 0 bits wrong; top: all 26 chains pass, 0 bits wrong (1,199 s) | `scripts/scan_shift.py` |
 | No control output unknown after reset | 69 control outputs known for 400 cycles after a 6-cycle reset | `scripts/four_state.py` (in CI) |
 | Global route overflow | 0 at both levels | flow logs |
-| DRC, LVS, antennas | tile: 0 router violations, sign-off routing, DRC and LVS pass; top: 0 router violations, sign-off routing, LVS and drc pass (drc on 694 of its 3,468 windows, 78 min at seven threads, in a run of its own); ASAP7 has no antenna rules | sign-off runs of both levels |
+| DRC, LVS, antennas | tile: 0 router violations, sign-off routing, DRC and LVS pass; top: 0 router violations, sign-off routing, LVS and drc pass (drc on 694 of its 3,468 windows, 75 min at seven threads, in a run of its own); ASAP7 has no antenna rules | sign-off runs of both levels |
 
 ## Using the repository
 
@@ -103,23 +105,19 @@ something.
   That is an architecture change after RTL freeze and has not been made.
   The miss stays open, and with it the top's levels check, which needs a
   tile sign-off run that says PASS.
-- Hold at FF is the thinnest margin at both levels: +1.8 ps in the tile
-  (a scan path into `g_bank[3].u_bank_unit.slot_data[46]`, a flop that the
-  ECO moved to a later leaf), +1.6 ps at the top and +1.8 ps flat. Setup
-  at SS is +3.5 ps in the tile (the input `meas_valid` to
-  `meas_data_q[12]`, against its port budget) and +3.9 ps flat.
-- The top's hold at SS fell from +31.8 to +13.9 ps (input `out_ready`)
-  when the flop latency adjust rose from 47 to 80 ps, because the top's
-  flops now arrive 23 ps later; skew fell from 95.0 to 89.7 ps.
-- In the top of 6e5d744, synthesis merged the six per-tile reset flops
-  of `u_reset` into one, `u_reset.tile_rst_n[0]`, which reaches all six
-  tiles through a buffer tree, while the RTL gives each tile its own copy.
-  Timing met with the merged flop. The top's synthesis now marks the
-  reset pipeline's flops to keep
-  (`flow/dog_filter/keep_reset.tcl`), and its netlist has all six copies
-  (`make top-synth` and the top's early sign-off, on the placed tile's
-  views). The top has not yet been placed, routed or signed off with
-  them, so the top's figures above are from the merged flop.
+- The top fails sign-off's electrical check on one pin: the data input of
+  `u_distribute.row_cfg[0][79]` sees 0.345 ns of slew at SS against
+  0.32 ns, behind a BUFx3 with 110 ps of routed wire. The top has no ECO
+  stage after routing yet, and this miss is listed in signoff/pending.
+- Hold at FF is the thinnest margin: +1.8 ps in the tile (a scan path into
+  `g_bank[3].u_bank_unit.slot_data[46]`, a flop that the ECO moved to a
+  later leaf), +4.0 ps at the top and +1.8 ps flat. Setup at SS is +3.5 ps
+  in the tile (the input `meas_valid` to `meas_data_q[12]`, against its
+  port budget) and +3.9 ps flat.
+- The top's synthesis keeps the six per-tile reset flops of `u_reset`
+  (`flow/dog_filter/keep_reset.tcl`), as the RTL gives them. Up to commit
+  6e5d744 it merged them into one flop that reached all six tiles through a
+  buffer tree.
 - The H-tree is routed globally without its 160 nm rule (the global router
   read a demand of 99 tracks against 22 at the root buffer with it, and
   stopped); the rule is on for the parasitic estimates and the detailed
