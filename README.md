@@ -124,8 +124,10 @@ something.
   router (`flow/dog_filter/tree_rule.tcl`). Sign-off's routing check
   notes that nets with a non-default rule were held to the LEF's spacing,
   not to that rule's.
-- The bench takes 26.5 to 30.3 s, but once 39.7 s while the machine's load
-  rose, close to the 40 s asked.
+- The bench takes 26.5 to 30.3 s on a quiet machine, but 39.7 s and 44 s
+  (in a local CI run beside six synthesis runs) under
+  load, over the 40 s that sign-off asks for all runs together. The
+  check still passed.
 - Three mutants survive: the sequencer's arming moves a header within a
   cycle the specification leaves free, and two were shown to change no
   output (run record Bench against the mutant survivors).
