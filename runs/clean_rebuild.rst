@@ -169,7 +169,10 @@ flops (``flow/dog_filter/keep_reset.tcl``), which it used to merge into one.
 The tile came out the same as before. Its routed picture is byte for byte
 the one of 6e5d744, and its whole sign-off gave the same figures: SIGNOFF
 OPEN, 27 checks passed, open on size alone, setup +3.5 ps at SS, hold
-+1.8 ps at FF, 71.89 mW. A first whole run of the tile, started beside the
++1.8 ps at FF, 71.89 mW. Its setup at TT and FF read +83.0 and +122.0 ps,
+where the README had carried +74.5 and +102.5 ps for 6e5d744. The runs of
+6e5d744 are not on this machine, so the cause of that difference was not
+traced. A first whole run of the tile, started beside the
 top's detailed route, lost its routing check when memory ran out:
 
 .. code-block:: text

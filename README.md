@@ -38,7 +38,7 @@ a figure comes from an earlier run, the table says so.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | sign-off setup: tile +3.5 ps at SS, +74.5 at TT, +102.5 at FF, shift +9.09 ns; top +38.5 ps at SS, +139.5 at TT, +188.7 at FF, shift +7.99 ns | sign-off runs of both levels |
+| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | sign-off setup: tile +3.5 ps at SS, +83.0 at TT, +122.0 at FF, shift +9.09 ns; top +38.5 ps at SS, +139.5 at TT, +188.7 at FF, shift +7.99 ns | sign-off runs of both levels |
 | Hold at SS and FF | sign-off hold: tile +31.7 ps at SS, +14.8 at TT, +1.8 at FF; top +31.3 ps at SS, +13.3 at TT, +4.0 at FF | sign-off runs of both levels |
 | Frame within 8,000 cycles | 5,582 (workload, two frames), 6,272 (converging motion at the clamp) | `signoff run --only bench` |
 | Bench, bit exact against the model | 11 of 11 bench items pass in the tile's and the top's sign-off runs | `signoff run` (bench) |
@@ -48,7 +48,7 @@ a figure comes from an earlier run, the table says so.
 | Tile utilization 53% | 52.0% placed, 54.55% routed (top 79.23% of its core with the tiles as macros) | `scripts/utilization.py` |
 | Tile outline roughly square | 206.064 x 209.520 um die, 43,174.5 um2, fixed at RTL freeze | tile floorplan |
 | Top outline | 502.956 x 671.760 um die, 337,865.7 um2 (two columns of three tiles), fixed at RTL freeze | top floorplan |
-| Tap arrivals within 10 ps | 0.84 ps at SS (180.0 to 180.9 ps), 0.91 ps at FF, at global route | `scripts/tap_report.tcl` (`make top-taps`) |
+| Tap arrivals within 10 ps | 0.84 ps at SS (179.9 to 180.8 ps), 0.91 ps at FF, at global route | `scripts/tap_report.tcl` (`make top-taps`) |
 | Flat timing of both levels at SS and FF | tile-to-tile paths: setup +349.3 ps and hold +180.3 ps at SS, +552.1 and +77.9 ps at FF; whole design: +3.9 and +29.6 ps at SS, +159.4 and +1.8 ps at FF; met | `scripts/flat_timing.tcl` on both sign-off runs |
 | Insertion at most 595 ps, skew 100 ps | flat at SS: insertion 573.4 ps, skew 89.9 ps, met (top flops 501.2 to 542.1 ps, tile flops 483.6 to 573.4 ps); the tile alone 337.8 ps and 86.6 ps | `scripts/clock_report.tcl` |
 | SLVT at most 35% of cells | tile 1.21% of 101,546 cells, top 2.24% of 29,456 | `scripts/vt_mix.py` |
