@@ -41,3 +41,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_frame_cycles"
 max = 8000
+
+# Outline fixed at RTL freeze: die 502.956 x 671.760 um
+[[goal]]
+figure = "die_area_um2"
+min = 337860
+max = 337870
