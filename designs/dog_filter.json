@@ -40,7 +40,8 @@
   "bench": {
     "top": "dog_filter_tb",
     "files": [
-      "tb/dog_filter_tb.sv"
+      "tb/dog_filter_tb.sv",
+      "tb/dog_filter_tb.vlt"
     ],
     "inc": [],
     "data": [

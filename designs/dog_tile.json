@@ -40,7 +40,8 @@
       "rtl/top/dog_ingress.sv",
       "rtl/top/dog_reset.sv",
       "rtl/top/dog_sequencer.sv",
-      "tb/dog_filter_tb.sv"
+      "tb/dog_filter_tb.sv",
+      "tb/dog_filter_tb.vlt"
     ],
     "inc": [],
     "data": [
