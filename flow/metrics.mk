@@ -48,19 +48,16 @@ metrics-flat:
 	$(FLAT_ENV) FLAT_CORNER=SS $(FLAT_STA) scripts/flat_timing.tcl
 	$(FLAT_ENV) FLAT_CORNER=FF $(FLAT_STA) scripts/flat_timing.tcl
 
-# Layout pictures of both routed levels, from the flow's final DEF
-# The top's picture reads the tile's abstract, so the tiles show their pins
-# and blockages, not their cells.
+# Layout pictures of both routed levels
+# openroad finds the objects in each level's final database, which for the top holds the
+# tile's abstract as its dog_tile master, and KLayout draws them.
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
-PICTURE_LEFS = $(addprefix --lef $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
 PICTURE_OUT ?= build/pictures
 
 .PHONY: pictures
 pictures:
 	mkdir -p $(PICTURE_OUT)
-	$(PICTURE_PYTHON) scripts/layout_png.py --def $(TILE_RESULTS)/6_final.def $(PICTURE_LEFS) \
-		--out $(PICTURE_OUT)/tile_routed.png
-	$(PICTURE_PYTHON) scripts/layout_png.py --def $(TOP_RESULTS)/6_final.def $(PICTURE_LEFS) \
-		--lef $(TILE_RESULTS)/dog_tile.lef --out $(PICTURE_OUT)/top_routed.png
+	$(ODB_PYTHON) scripts/layout_query.py --odb $(TILE_RESULTS)/6_final.odb --out $(PICTURE_OUT)/tile_routed.json
+	$(PICTURE_PYTHON) scripts/layout_png.py --objects $(PICTURE_OUT)/tile_routed.json --out $(PICTURE_OUT)/tile_routed.png
+	$(ODB_PYTHON) scripts/layout_query.py --odb $(TOP_RESULTS)/6_final.odb --out $(PICTURE_OUT)/top_routed.json
+	$(PICTURE_PYTHON) scripts/layout_png.py --objects $(PICTURE_OUT)/top_routed.json --out $(PICTURE_OUT)/top_routed.png
