@@ -63,7 +63,7 @@ early: tile-place top-synth
 
 # Gate-level frames on the routed levels, each seed from random scan states
 .PHONY: gate-frame
-gate-frame: top-route
+gate-frame: top-final
 	$(PYTHON) scripts/gate_frame.py
 
 # Every level from a clean checkout to GDS, then sign-off and the project's
@@ -72,7 +72,7 @@ gate-frame: top-route
 .PHONY: signoff
 signoff:
 	status=0; \
-	$(MAKE) tile-views top-route top-bumps || status=1; \
+	$(MAKE) tile-views top-final top-bumps || status=1; \
 	$(SIGNOFF) run $(TILE_CFG) -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run $(TOP_CFG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k top-taps scan-check four-state-check metrics || status=1; \

@@ -5,9 +5,12 @@ TOP_CTS_INPUTS = build/dog_filter/place.stamp $(TOP_PLACE_INPUTS) \
 	flow/dog_filter/tree_rule.tcl
 TOP_GRT_INPUTS = build/dog_filter/cts.stamp $(TOP_CTS_INPUTS) flow/dog_filter/route_layers.tcl \
 	flow/dog_filter/post_grt.tcl flow/eco/hold_chains.tcl
-TOP_ROUTE_INPUTS = build/dog_filter/grt.stamp $(TOP_GRT_INPUTS) flow/dog_filter/final_rc.tcl
+TOP_ROUTE_INPUTS = build/dog_filter/grt.stamp $(TOP_GRT_INPUTS)
+TOP_ECO_REPAIR_INPUTS = build/dog_filter/route.stamp flow/dog_filter/eco_repair.tcl $(TOP_ROUTE_INPUTS)
+TOP_ECO_INPUTS = build/dog_filter/eco_repair.stamp flow/eco/eco_route.tcl $(TOP_ECO_REPAIR_INPUTS)
+TOP_FINAL_INPUTS = build/dog_filter/eco.stamp flow/dog_filter/final_rc.tcl $(TOP_ECO_INPUTS)
 
-.PHONY: top-cts top-grt top-route top-taps
+.PHONY: top-cts top-grt top-route top-eco-repair top-eco top-final top-taps
 
 top-cts: top-place
 	@$(STAGE) build/dog_filter/cts.stamp --inputs $(TOP_CTS_INPUTS) \
@@ -19,19 +22,39 @@ top-grt: top-cts
 		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_route" \
 		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-grt"
 
-# Detailed route, fill and the final report, from the global route. Detailed
-# routing gets the route thread count, as at the tile.
+# Detailed route and fill, from the global route. Detailed routing gets the
+# route thread count, as at the tile.
 top-route: top-grt
 	@$(STAGE) build/dog_filter/route.stamp --inputs $(TOP_ROUTE_INPUTS) \
 		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_finish" \
-		--run "$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+		--run "$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+
+# ECO on the routed top: slew, load and fanout, setup and hold repaired on
+# extracted parasitics, then the whole top routed again from its global
+# routes (flow/eco/eco_route.tcl, shared with the tile), written as
+# 5_route.odb for the final stage.
+TOP_ECO = $(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
+
+top-eco-repair: top-route
+	@$(STAGE) build/dog_filter/eco_repair.stamp --inputs $(TOP_ECO_REPAIR_INPUTS) \
+		--run "$(TOP_ECO) RUN_SCRIPT=flow/dog_filter/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair"
+
+top-eco: top-eco-repair
+	@$(STAGE) build/dog_filter/eco.stamp --inputs $(TOP_ECO_INPUTS) \
+		--run "$(TOP_ECO) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route"
+
+top-final: top-eco
+	@$(STAGE) build/dog_filter/final.stamp --inputs $(TOP_FINAL_INPUTS) \
 		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish" \
 		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-gds"
 
-# Tile tap arrivals at SS and FF, one corner a session
-TAP_REPORT = $(TOP_ORFS) run RUN_SCRIPT=scripts/tap_report.tcl CORNERS= TAP_DB=$(TOP_RESULTS)/5_1_grt.odb
+# Tile tap arrivals at SS and FF on the routed top with its extracted
+# parasitics, one corner a session, and the tree's wires by layer and width
+TAP_REPORT = $(TOP_ORFS) run RUN_SCRIPT=scripts/tap_report.tcl CORNERS= \
+	TAP_DB=$(TOP_RESULTS)/6_final.odb TAP_SPEF=$(TOP_RESULTS)/6_final.spef
 
-top-taps: top-grt
+top-taps: top-final
 	$(TAP_REPORT) TAP_CORNER=WC RUN_LOG_NAME_STEM=tap_report_slow
 	$(TAP_REPORT) TAP_CORNER=BC RUN_LOG_NAME_STEM=tap_report_fast
 

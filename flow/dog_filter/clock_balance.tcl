@@ -190,9 +190,8 @@ if {[file exists $mean_file]} {
 # Measure taps and flops after a trial global route
 # The placement estimate does not see the tree's wide wires and puts the
 # taps late, so the offset between the two estimates is carried over to the
-# chain below, which only the placement estimate times. The trial route
-# runs without the wide rule, as the flow's global route will, and the rule
-# is on for the estimate only (tree_rule.tcl).
+# chain below, which only the placement estimate times. The wide rule goes
+# on here and stays on the tree's nets for every later route.
 set taps [get_pins u_tile_*/clk]
 set flop_pins {}
 foreach inst [$block getInsts] {
@@ -202,14 +201,13 @@ foreach inst [$block getInsts] {
 }
 source [file join [file dirname [info script]] route_layers.tcl]
 source [file join [file dirname [info script]] tree_rule.tcl]
-global_route
 tree_rule_on
+global_route
 estimate_parasitics -global_routing
 set routed_target [expr {[mean_arrival $taps] + $tile_insertion}]
 set routed_arrival [mean_arrival $flop_pins]
 puts [format "clock balance: routed taps %.1f ps, target %.1f ps, top flops %.1f ps" \
     [mean_arrival $taps] $routed_target $routed_arrival]
-tree_rule_off
 foreach net [$block getNets] {
     $net clearGuides
 }

@@ -98,9 +98,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/dog_filter/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/dog_filter/post_grt.tcl
-# The flow's repair after global routing would time the H-tree without its
-# wide rule; post_grt.tcl runs the same repair with it (tree_rule.tcl).
+# post_grt.tcl runs the flow's repair after global routing itself, with a
+# limit on wire length, so the flow's own is skipped.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Longest wire between repeaters, in um. A BUFx3 at the end of 140 um of M3
+# beside the spine's bus gave 345 ps of slew at SS; slew grows with the
+# square of the length, so 80 um keeps such a wire near 200 ps, inside the
+# 320 ps limit with room for the coupling that the estimate does not see.
+export MAX_WIRE_LENGTH_UM = 80
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/dog_filter/final_rc.tcl

@@ -62,6 +62,66 @@ foreach group $groups {
     lappend group_y [lindex $channel [lindex $group end]]
 }
 set column_y [expr {([lindex $group_y 0] + [lindex $group_y 1]) / 2}]
+
+# Keep the row arms clear of the M6 straps
+# The arms run on M6, the one horizontal clock layer, at their buffers' row.
+# Centred on the channel, the column arm lay on a VDD strap, and the global
+# router, which needs one layer with room for the whole wide wire, read 303
+# tracks of demand against 22 at the root and would not route the tree at
+# its rule. Each arm moves to the middle of the nearest gap between straps.
+set m6_straps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+                lappend m6_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+if {[llength $m6_straps] == 0} {
+    error "htree: no M6 straps found, the grid must be built before the tree"
+}
+
+proc clear_y {y x0 x1 straps window} {
+    set edges {}
+    foreach strap $straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y - $window && $sy0 < $y + $window} {
+            lappend edges [list $sy0 $sy1]
+        }
+    }
+    set edges [lsort -integer -index 0 $edges]
+    set best ""
+    set low ""
+    foreach edge $edges {
+        lassign $edge high top
+        if {$low ne "" && $high > $low} {
+            set middle [expr {($low + $high) / 2}]
+            if {$best eq "" || abs($middle - $y) < abs($best - $y)} {
+                set best $middle
+            }
+        }
+        if {$low eq "" || $top > $low} {
+            set low $top
+        }
+    }
+    if {$best eq ""} {
+        error "htree: no gap between M6 straps near y [expr {$y / 1000.0}]"
+    }
+    return $best
+}
+
+set arm_x0 [expr {[dict get $tiles 0 0 x] - 10 * $dbu}]
+set arm_x1 [expr {[dict get $tiles 0 1 x] + 10 * $dbu}]
+set window [expr {20 * $dbu}]
+set column_y [clear_y $column_y $arm_x0 $arm_x1 $m6_straps $window]
+set group_y [lmap y $group_y {clear_y $y $arm_x0 $arm_x1 $m6_straps $window}]
+puts [format "htree: column arm at y %.3f, tap arms at %s" [expr {$column_y / 1000.0}] \
+    [join [lmap y $group_y {format %.3f [expr {$y / 1000.0}]}] ", "]]
 set in_channel 0
 for {set row 1} {$row < $rows} {incr row} {
     if {$column_y > [dict get $tiles [expr {$row - 1}] 0 top] && $column_y < [dict get $tiles $row 0 bottom]} {

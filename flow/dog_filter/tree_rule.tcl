@@ -1,15 +1,11 @@
-# Wide-wire rule of the top's H-tree, on and off
+# Wide-wire rule of the top's H-tree
 #
-# htree.tcl makes the rule htree_wide (160 nm on M6 and M7). The global
-# router, given it, read 99 tracks of demand against 22 in the root buffer's
-# cell and 300 against 16 at a column buffer and stopped (GRT-0232), though
-# M6 and M7 were under 0.3% used. So the tree is globally routed without the
-# rule, and the rule is put on for every parasitic estimate that times the
-# tree (the estimate counts the rule's width: on the top of 30c7024's tile
-# the taps read 263.4 ps without it and 178.3 ps with it) and, after the
-# last global route, for the detailed router, which draws the wires wide
-# inside the guides. The procedures are global, since the flow sources its
-# hooks inside a procedure.
+# htree.tcl makes the rule htree_wide (160 nm on M6 and M7). It goes on the
+# tree's nets at the clock balance's trial route and stays on through global
+# and detailed routing. The tree's row arms keep clear of the M6 straps
+# (htree.tcl): with the column arm on a strap, the global router read 303
+# tracks of demand against 22 at the root and stopped (GRT-0232). The
+# procedure is global, since the flow sources its hooks inside a procedure.
 
 proc ::tree_rule_on {} {
     set block [ord::get_db_block]
@@ -28,13 +24,4 @@ proc ::tree_rule_on {} {
         error "tree rule: no H-tree net found"
     }
     return $count
-}
-
-proc ::tree_rule_off {} {
-    set block [ord::get_db_block]
-    foreach net [$block getNets] {
-        if {[string match htree_* [$net getName]]} {
-            $net setNonDefaultRule NULL
-        }
-    }
 }
