@@ -462,16 +462,34 @@ if {$level ne "top"} {
 }
 
 # Find the link inputs of each tile
-# A tile input belongs to a link when its driver lies in another tile.
+# A tile input belongs to a link when its driver lies in another tile, at
+# the end of any chain of the top's repeaters: the top cuts wires longer
+# than 80 um, so the links across the spine pass through buffers.
+proc link_source {pin tiles} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set drivers [connected_leaf_pins $pin driver]
+        if {[llength $drivers] != 1} {
+            return ""
+        }
+        set driver [lindex $drivers 0]
+        set owner [lindex [split [get_full_name $driver] /] 0]
+        if {$owner in $tiles} {
+            return $owner
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![string match BUF* [get_property $cell ref_name]]} {
+            return ""
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return ""
+}
 set link_pins {}
 foreach tile $tiles {
     foreach pin [get_pins -of_objects [get_cells $tile] -filter "direction == input"] {
-        foreach driver [connected_leaf_pins $pin driver] {
-            set source [lindex [split [get_full_name $driver] /] 0]
-            if {$source in $tiles && $source ne $tile} {
-                lappend link_pins $pin
-                break
-            }
+        set source [link_source $pin $tiles]
+        if {$source ne "" && $source ne $tile} {
+            lappend link_pins $pin
         }
     }
 }
