@@ -839,8 +839,8 @@ give it a row in the table above with its cover.
 Clock distribution
 ==================
 
-The top's clock is a scripted H-tree on M6 and M7 with non-default width and
-spacing. It runs from the clock entry at the center of the south edge to one
+The top's clock is a scripted H-tree on M6 and M7, drawn 160 nm wide with
+72 nm spacing (the rule ``htree_wide``, in global and detailed routing). It runs from the clock entry at the center of the south edge to one
 tap at each tile's clock pin. The tile's clock pin is an M5 pin over region E
 at mid-height, clear of the macros, with room for the tile's root buffer.
 
@@ -856,7 +856,12 @@ arm over its tile to the clock pin. Every level uses the same buffer cell
 (the SLVT BUFx16f), so the taps match at all corners. The tiles' trees and the
 top's leaf trees are also built from SLVT buffers (BUFx4, BUFx8 and BUFx12f),
 which keeps the flat insertion delay inside its budget. Buffers stand only in the spine
-and in the channels, never over a tile, and are placed fixed.
+and in the channels, never over a tile, and are placed fixed. The row arms
+run on M6, the one horizontal clock layer, so each row arm's buffers stand in
+the middle of a gap between the top grid's M6 straps, the nearest to the
+channel's center, which the tree script finds by query. The global router
+needs room for the whole wide wire on one layer, and a column arm on a strap
+did not route.
 
 .. list-table::
    :header-rows: 1
@@ -866,15 +871,15 @@ and in the channels, never over a tile, and are placed fixed.
      - From and to (um)
      - Length (um)
    * - Trunk
-     - entry (251.5, 2.2), repeater at y = 112.9, root (251.5, 225.7)
+     - entry (251.0, 2.2), repeater at y = 112.1, root (251.0, 224.4)
      - 224
    * - Column arm
      - root to the column buffers at x = 147.5 and 355.5, along the channel
        between rows 0 and 1
      - 104
    * - Row arm
-     - one buffer per arm, to the tap buffers at y = 5.4 (row 0 and the
-       balance buffer) or y = 446.0 (rows 1 and 2)
+     - one buffer per arm, to the tap buffers at y = 5.7 (row 0 and the
+       balance buffer) or y = 445.8 (rows 1 and 2)
      - 220
    * - Tap arm
      - tap buffer to the clock pin at y = 115.6, 335.9 or 556.2
@@ -888,8 +893,9 @@ chain that the flow sizes against the mean tap arrival plus the tile's mean
 insertion, and below that on a tree that the tree builder makes for them
 alone.
 
-The tree script reports the tap arrivals at SS and FF, and their spread must be
-at most 10 ps. Insertion delay and skew are measured flat at SS with the 5%
+The tap report reads the routed top with its extracted parasitics, one corner
+a session, and gives the tap arrivals at SS and FF, whose spread must be at
+most 10 ps, and each tree net's routed wires by layer and width. Insertion delay and skew are measured flat at SS with the 5%
 derate. Insertion must stay within 595 ps at each flop, and the budget is (top
 tree + tile tree) x 1.05 at most 575 ps, for example a top tree of 270 ps and a
 tile tree of 275 ps, which gives 572 ps. The remaining 20 ps are kept for the

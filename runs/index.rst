@@ -382,6 +382,39 @@ the stage does not give yet.
      - 0 (router); sign-off drc passes
      - 4,093
      - Both levels rebuilt from an empty build
+   * - Tile whole sign-off on the locked limits of this revision
+     - 2d4dc13 (tile database of a2a2c0b)
+     - tile
+     - whole sign-off, SIGNOFF PASS (29 checks)
+     - +3.5 (sign-off, SS)
+     - 0.0
+     - +1.8 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off routing and DRC pass
+     - 13,995 (54.6%)
+     - Sign-off closure of both levels
+   * - Bench with the compressor rows split for Verilator
+     - 8d477a0
+     - both
+     - bench, mutants and coverage
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Bench run time
+   * - Top with the tree at its rule, wire cut and ECO stage
+     - 46011b7 (tile views of a2a2c0b)
+     - top
+     - detailed route, ECO and reroute, whole sign-off with drc (SIGNOFF PASS), flat timing met at SS and FF
+     - +31.4 (sign-off, SS)
+     - 0.0
+     - +12.1 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 4,380 (79.3%)
+     - Sign-off closure of both levels
 
 Other records: Update lane: area and timing rework (unplaced
 estimates), Mutants at the first passing bench (the survivors, with later

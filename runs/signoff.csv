@@ -1,27 +1,27 @@
 name,figure,value
 dog_filter,bench_frame_cycles,5582
-dog_filter,cell_area_um2,4092.49
+dog_filter,cell_area_um2,4380.31
 dog_filter,core_area_um2,332810
 dog_filter,die_area_um2,337866
 dog_filter,excepted_endpoints,52
 dog_filter,exceptions,3
-dog_filter,hold_slack_ns,0.003958
+dog_filter,hold_slack_ns,0.012114
 dog_filter,period_ns,0.909
-dog_filter,power_mw,446.116
-dog_filter,setup_slack_ns,0.038459
+dog_filter,power_mw,446.333
+dog_filter,setup_slack_ns,0.031392
 dog_filter,synth_cells,25339
 dog_filter,timed_endpoints,25916
-dog_filter,wire_length_um,410228
+dog_filter,wire_length_um,411270
 dog_tile,bench_frame_cycles,5582
-dog_tile,cell_area_um2,13985.7
+dog_tile,cell_area_um2,13994.8
 dog_tile,core_area_um2,41397.9
 dog_tile,die_area_um2,43174.5
 dog_tile,excepted_endpoints,0
 dog_tile,exceptions,1
 dog_tile,hold_slack_ns,0.001841
 dog_tile,period_ns,0.909
-dog_tile,power_mw,71.8644
+dog_tile,power_mw,71.8903
 dog_tile,setup_slack_ns,0.003548
 dog_tile,synth_cells,93319
 dog_tile,timed_endpoints,55500
-dog_tile,wire_length_um,617818
+dog_tile,wire_length_um,618404
