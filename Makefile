@@ -27,12 +27,14 @@ help:
 	@echo "make gate-frame       frames on the routed netlists from random and targeted scan states (outside CI)"
 	@echo "make four-state-check reset from unknown state, control outputs known"
 	@echo "make metrics          utilization, hold buffers, clock, IR and flat timing"
+	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels (handoff-check times them against flat)"
 	@echo "make signoff          both levels to GDS, sign-off and the project's checks (hours)"
 	@echo "make ci               what CI runs"
 
 include flow/flow.mk
 include flow/checks.mk
 include flow/metrics.mk
+include flow/handoff.mk
 include murphi/model.mk
 
 # Reference model
@@ -66,16 +68,17 @@ early: tile-place top-synth
 gate-frame: top-final
 	$(PYTHON) scripts/gate_frame.py
 
-# Every level from a clean checkout to GDS, then sign-off and the project's
-# own checks. Each step runs even when an earlier one fails, and the target
-# fails at the end if any did.
+# Every level from a clean checkout to GDS, then sign-off, the hand-off views
+# from its parasitics, and the project's own checks. Each step runs even
+# when an earlier one fails, and the target fails at the end if any did.
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) tile-views top-final top-bumps || status=1; \
 	$(SIGNOFF) run $(TILE_CFG) -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run $(TOP_CFG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) -k top-taps scan-check four-state-check metrics || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) -k top-taps scan-check four-state-check metrics handoff-check || status=1; \
 	exit $$status
 
 ci: model-check function floorplan-check four-state-check

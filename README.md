@@ -37,30 +37,43 @@ windows in 78 min). Flat timing of both levels,
 the scan shift of every chain and the other project scripts pass on the
 same build, except the tap report: the tile taps spread by 10.84 ps at SS
 against 10 ps, which stays open (see Open items). The figures come from
-the run record Sign-off closure of both levels.
+the run record Sign-off closure of both levels (commit 1df58ae) and the
+sign-off reports of those runs, and the floorplan rows from
+`scripts/check_floorplan.py` on the same routed databases. The last
+column names each level by the commit it was built at: the tile of a2a2c0b,
+whose whole sign-off ran at commit 2d4dc13, and the top of 46011b7.
 
-| Target (the specification's) | Measured | Run |
+| Target (the specification's) | Measured | Run and commit |
 |---|---|---|
-| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV | sign-off setup: tile +3.5 ps at SS, +74.5 at TT, +102.5 at FF, shift +9.09 ns; top +31.4 ps at SS, +141.8 at TT, +195.6 at FF, shift +8.82 ns | whole sign-off runs of both levels |
-| Hold at SS and FF | sign-off hold: tile +31.7 ps at SS, +14.8 at TT, +1.8 at FF; top +36.2 ps at SS, +21.6 at TT, +12.1 at FF | whole sign-off runs of both levels |
-| Frame within 8,000 cycles | 5,582 (workload, two frames), 6,272 (converging motion at the clamp) | `signoff run` (bench) |
-| Bench, bit exact against the model, under 40 s | 11 of 11 bench items pass in both levels' runs; 6.1 s of simulation for all eight runs in the top's run (was 29.8 s) | `signoff run` (bench) |
-| Mutants: 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (3 survivors, 2 shown to change no output) | `signoff run` (mutants) |
-| Coverage 90% of lines and branches | 100% of 1,254 lines and 482 branches | `signoff run` (coverage) |
-| Tile cells (planned 90,000) | 86,258 logic cells (93,319 in all) after synthesis; top 25,339 | `signoff run` (size) |
-| Tile utilization 53% | 51.96% placed, 54.55% routed (top 79.32% of its core with the tiles as macros) | `scripts/utilization.py` |
-| Tile outline roughly square, fixed at RTL freeze | 206.064 x 209.520 um die, 43,174.5 um2 (goal 43,170 to 43,180) | `signoff run` (goals) |
-| Top outline, fixed at RTL freeze | 502.956 x 671.760 um die, 337,865.7 um2 (goal 337,860 to 337,870), two columns of three tiles | `signoff run` (goals) |
-| Tap arrivals within 10 ps | on the routed, extracted top: 10.84 ps at SS (229.0 to 239.9 ps), 10.18 ps at FF (180.8 to 190.9 ps): **not met**; every tree net on M6 and M7 at 160 nm | `scripts/tap_report.tcl` (`make top-taps`) |
-| Flat timing of both levels at SS and FF | tile-to-tile paths: setup +343.4 ps and hold +179.5 ps at SS, +547.9 and +71.0 ps at FF; whole design: +3.9 and +31.7 ps at SS, +159.8 and +1.8 ps at FF; met | `scripts/flat_timing.tcl` on both sign-off runs |
-| Insertion at most 595 ps, skew 100 ps | flat at SS: insertion 579.9 ps, skew 97.5 ps, met; the tile alone 337.8 ps and 86.6 ps | `scripts/clock_report.tcl` |
-| SLVT at most 35% of cells | tile 1.21% of 101,546 cells, top 2.15% of 31,430 | `scripts/vt_mix.py` |
-| Hold buffers under 10% of cell area | tile 4.38% (8,402 buffers, 612.7 um2); top 4.54% (2,726 buffers, 198.7 um2) | `scripts/hold_buffers.py` |
-| Static IR drop 3% (1% tile, 2% top) | tile 0.52% on VDD and 0.45% on VSS; top 1.29% worst rail, fed at the bumps with each tile at its run's 71.9 mW; added across the levels 1.76% on VDD and 1.73% on VSS | sign-off runs of both levels; `scripts/ir_levels.py` |
-| Scan chains shift | tile: 4 chains of 3,315 or 3,316 flops pass, 0 bits wrong (294 s); top: all 26 chains pass, 0 bits wrong (1,356 s) | `scripts/scan_shift.py` |
-| No control output unknown after reset | 69 control outputs known for 400 cycles after a 6-cycle reset | `scripts/four_state.py` (in CI) |
-| Global route overflow | 0 at both levels | flow logs |
-| DRC, LVS, antennas | tile and top: 0 router violations, sign-off routing, drc and LVS pass (top drc on 694 of 3,468 windows, 78 min inside the whole run); ASAP7 has no antenna rules | whole sign-off runs of both levels |
+| Sign-off of each level | tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 29 checks; the design is not signed off while the tap spread misses | whole sign-off runs, tile a2a2c0b, top 46011b7 |
+| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, one domain, uncertainty 27 ps setup and 8 ps hold | sign-off setup: tile +3.5 ps at SS, +74.5 at TT, +102.5 at FF; top +31.4 ps at SS, +141.8 at TT, +195.6 at FF | whole sign-off runs, tile a2a2c0b, top 46011b7 |
+| Modes `func` and `shift` (10 ns), full scan | both modes timed at SS, TT and FF; shift setup +9.09 ns (tile) and +8.82 ns (top); every flop a scan flop on a chain, 13,261 in a tile and 5,314 in the top | whole sign-off runs and `scripts/check_floorplan.py` on the routed databases, tile a2a2c0b, top 46011b7 |
+| Hold at SS and FF | sign-off hold: tile +31.7 ps at SS, +14.8 at TT, +1.8 at FF; top +36.2 ps at SS, +21.6 at TT, +12.1 at FF | whole sign-off runs, tile a2a2c0b, top 46011b7 |
+| Ingress 450 ps (`in_*`, and `rst_n` and scan ports with it) | input setup +31.4 ps at SS (`in_valid`), hold +12.1 ps at FF (`in_data[121]`); `in_ready` setup +220.3 ps; port registers within 11.0 ps of their mean clock at SS | top sign-off, 46011b7 |
+| Output 360 ps (`out_*`) | every output at least +220.3 ps setup at SS, `out_data` hold +73.1 ps at FF; `out_ready` within the top's worst, +31.4 and +12.1 ps | top sign-off, 46011b7 |
+| Tile budgets, 545 ps on every port, -25 ps hold on link inputs | input setup +3.5 ps at SS (`meas_valid` to `meas_data_q[12]`), output setup +22.7 ps (`scan_out[0]`); port registers within 37.3 ps of their mean | tile sign-off, a2a2c0b |
+| Flat timing of both levels at SS and FF | tile-to-tile paths: setup +343.4 ps and hold +179.5 ps at SS, +547.9 and +71.0 ps at FF; whole design: +3.9 and +31.7 ps at SS, +159.8 and +1.8 ps at FF; met | `scripts/flat_timing.tcl` on both sign-off runs, tile a2a2c0b, top 46011b7 |
+| Insertion at most 595 ps, skew 100 ps | flat at SS: insertion 579.9 ps, skew 97.5 ps, met; the tile alone 337.8 ps and 86.6 ps | `scripts/clock_report.tcl`, tile a2a2c0b, top 46011b7 |
+| Tap arrivals within 10 ps | on the routed, extracted top: 10.84 ps at SS (229.0 to 239.9 ps), 10.18 ps at FF (180.8 to 190.9 ps): **not met**; the tree's arms on M6 and M7 at 160 nm | `scripts/tap_report.tcl` (`make top-taps`), top 46011b7 |
+| Hold buffers under 10% of cell area | tile 4.38% (8,402 buffers, 612.7 um2); top 4.54% (2,726 buffers, 198.7 um2) | `scripts/hold_buffers.py`, tile a2a2c0b, top 46011b7 |
+| SLVT at most 35% of cells | tile 1.21% of 101,546 cells, top 2.15% of 31,430 | `scripts/vt_mix.py`, tile a2a2c0b, top 46011b7 |
+| Tile utilization 53% | 51.96% placed, 54.55% routed (top 79.32% of its core with the tiles as macros) | `scripts/utilization.py`, tile a2a2c0b, top 46011b7 |
+| Tile outline roughly square, fixed at RTL freeze | 206.064 x 209.520 um die, 43,174.5 um2 (goal 43,170 to 43,180) | tile sign-off (goals), a2a2c0b |
+| Top outline, fixed at RTL freeze | 502.956 x 671.760 um die, 337,865.7 um2 (goal 337,860 to 337,870), two columns of three tiles, the east column mirrored | top sign-off (goals) and `scripts/check_floorplan.py`, 46011b7 |
+| Top channels at most 12 um | widest 10.80 um (between the rows and at the north and south edges), 5.42 um west, 5.36 um east; spine 80.04 um | `scripts/check_floorplan.py` on the routed top, 46011b7 |
+| Edges | `clk` at x = 251.53 um (die centre 251.48) with the ingress, reset and scan on the south edge, the output on the north edge, all M5 pins within the spine; north and south link pins on M5, each over its partner; cross link pins on M4, tx and rx on adjacent tracks, 25 um clear of the edge ends | `scripts/check_floorplan.py` on the routed databases, tile a2a2c0b, top 46011b7 |
+| Thermal keep-out, 30 x 30 um, between the second and third rows, 20 um west of centre, no cells and no M1 to M7 | x = 216.43 to 246.51 um, y = 430.92 to 461.16 um, 20.0 um west of centre; hard placement blockage and M1 to M7 obstructions; 0 cells and no signal wire inside, only the M8 and M9 mesh | `scripts/check_floorplan.py` and a read of the routed top, 46011b7 |
+| Layers: tile M1 to M5; top M1 to M7, tree on M6 and M7; M8 and M9 power | tile: no net above M5; top: no net above M7 and no signal wire on M8 or M9; the tree's arms at 160 nm on M6 and M7 | sign-off routing checks and `make top-taps`, tile a2a2c0b, top 46011b7 |
+| Static IR drop 3% (1% tile, 2% top) | tile 0.52% on VDD and 0.45% on VSS; top 1.24% on VDD and 1.29% on VSS, fed at the bumps with each tile at its run's 71.9 mW; added across the levels 1.76% on VDD and 1.73% on VSS (estimates, typical-only SRAM models) | sign-off ir checks and `scripts/ir_levels.py`, tile a2a2c0b, top 46011b7 |
+| Frame within 8,000 cycles | 5,582 (workload, two frames), 6,272 (converging motion at the clamp) | top sign-off (bench, goals), 46011b7 |
+| Size (tile planned at 90,000 cells) | tile 86,258 logic cells (93,319 in all) after synthesis; top 23,309 logic cells (25,339 in all, 28,000 planned) | sign-off size checks, tile a2a2c0b, top 46011b7 |
+| Bench, bit exact against the model, under 40 s | 11 of 11 bench items pass in both levels' runs; 6.1 s of simulation for all eight runs in the top's run (was 29.8 s) | `signoff run` (bench), top 46011b7 |
+| Mutants: 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (3 survivors, 2 shown to change no output) | `signoff run` (mutants), top 46011b7 |
+| Coverage 90% of lines and branches | 100% of 1,254 lines and 482 branches | `signoff run` (coverage), top 46011b7 |
+| Scan chains shift | tile: 4 chains of 3,315 or 3,316 flops pass, 0 bits wrong; top: all 26 chains pass, 0 bits wrong (1,356 s) | `scripts/scan_shift.py` (`make scan-check`), tile a2a2c0b, top 46011b7 |
+| No control output unknown after reset | 69 control outputs known for 400 cycles after a 6-cycle reset | `scripts/four_state.py` (in CI), RTL of 624cf2a |
+| Global route overflow | 0 at both levels | flow logs, tile a2a2c0b, top 46011b7 |
+| DRC, LVS, antennas | tile and top: 0 router violations, sign-off routing, drc and LVS pass (top drc on 694 of 3,468 windows, 78 min inside the whole run); ASAP7 has no antenna rules | whole sign-off runs, tile a2a2c0b, top 46011b7 |
 
 ## Using the repository
 
@@ -81,6 +94,7 @@ model` also needs the Debian package `rumur`.
 | `make scan-check`, `four-state-check`, `metrics` | scan shift through every chain, the four-state reset simulation, and utilization, hold-buffer, Vt, clock, IR and flat timing scripts |
 | `make gate-frame` | a smoke frame on the routed netlists of both levels for each of 23 seeds, each from random bits shifted into every scan chain and a reset of the minimum length, then one frame for each clock gate with a reset term, from a preload in which only that term opens the gate during reset (outside CI) |
 | `make pictures` | layout pictures of both routed levels, from the final databases, in build/pictures |
+| `make handoff`, `handoff-check` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff, from the final databases and the sign-off parasitics, and their timing against flat timing at SS and FF |
 
 Keep `FLOW_CORES` (4) and `ROUTE_CORES` (8, the detailed routes) the same
 for every build. They are part of each stage's command, so a change reruns
@@ -97,6 +111,11 @@ floorplan and clocking), the interface specification (ports, beat formats and
 the outcome wherever requests meet), the design review table, the Murphi
 models, and the table of runs with a record of each run that decided
 something.
+
+The integration notes (doc/integration.rst) give what you need to place the
+block in a chip: outline, pins, layers, clock, port budgets, timing views,
+reset, scan and power. The H-tree is built by `flow/dog_filter/htree.tcl`,
+and `make top-taps` reports its tap arrivals on the routed, extracted top.
 
 ## Open items
 
