@@ -178,11 +178,11 @@ from a BUFx4_ASAP7_75t_L, and the late arrivals carry the 5% derate.
      - tap report
    * - Every flop of both levels, flat, late (insertion)
      - 482.4 to 579.9 ps
-     - (figure pending: clock-report-FF)
+     - not measured, the clock report runs at SS
      - clock report
    * - Skew over every flop, flat (limit 100 ps)
      - 97.5 ps
-     - (figure pending: clock-report-FF)
+     - not measured, the clock report runs at SS
      - clock report
    * - Mean arrival at the top's port registers
      - 478.9 ps
@@ -297,13 +297,29 @@ of the three corners carry the same wire parasitics (60.31 pF of wire
 capacitance in the top at SS and at FF in sign-off). The corners differ in
 their cells only.
 
-``make handoff-check`` times each level from its Liberty view against flat
-timing with extracted parasitics and reports the largest difference at each
-corner. It has not run on this build. The largest Liberty-to-flat
-difference is (figure pending: handoff-check) at SS,
-(figure pending: handoff-check) at TT and
-(figure pending: handoff-check) at FF. Until it has run, the sign-off
-figures above are the only measured ones.
+``make handoff-check`` times, at SS and FF, the top with the tiles as their
+views and the top's own view against flat timing of the same paths. On the
+views of the signed-off build (run record Hand-off views against flat
+timing) the views read optimistic, beyond the flat margin at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Tile views, setup and hold (flat margin)
+     - Top view, setup and hold (flat margin)
+   * - SS
+     - -24.5 ps (204.9), +75.5 ps (83.0)
+     - +33.9 ps (25.3), +43.8 ps (48.6)
+   * - FF
+     - +16.4 ps (462.8), +33.6 ps (23.6)
+     - +22.0 ps (159.8), +26.4 ps (41.1)
+
+A positive figure means that the view gives more slack than flat timing.
+The views carry one clock-to-output table for each output, so hold through
+them uses late delays. Judge hold at the block's edge with margin, or time
+the block flat from its netlist and SPEF, as this project's own sign-off
+does. TT was not compared.
 
 Reset
 =====
