@@ -856,12 +856,21 @@ arm over its tile to the clock pin. Every level uses the same buffer cell
 (the SLVT BUFx16f), so the taps match at all corners. The tiles' trees and the
 top's leaf trees are also built from SLVT buffers (BUFx4, BUFx8 and BUFx12f),
 which keeps the flat insertion delay inside its budget. Buffers stand only in the spine
-and in the channels, never over a tile, and are placed fixed. The row arms
-run on M6, the one horizontal clock layer, so each row arm's buffers stand in
-the middle of a gap between the top grid's M6 straps, the nearest to the
-channel's center, which the tree script finds by query. The global router
-needs room for the whole wide wire on one layer, and a column arm on a strap
-did not route.
+and in the channels, never over a tile, and are placed fixed.
+
+The tree script places the tree against the supply grid, which it reads by
+query. The global router needs room for the whole wide wire on one layer, so
+every wire of the tree keeps clear of the supply shapes on its layer. The
+horizontal wires in the channels run on M6 in the middle of a gap between
+the top grid's M6 straps, nearest the channel's center. Each row arm runs on
+M7 in a gap of its own between the M7 straps over the tiles and the M7 stubs
+in the channels, the south arm west of its column's clock pin and the north
+arm east of it. Each tap buffer stands with its output under its tile's clock
+pin, in a row where the tap wire leaves the channel clear of the M7 stubs, so
+the tap arm runs straight on M7. The two taps of the north group stand in
+different rows. With a row arm ending on a channel stub, or a tap wire that
+had to jog on M6 among the straps at the clock pin, the router read a demand
+of 300 tracks in those cells and moved an arm up to 16 um sideways.
 
 .. list-table::
    :header-rows: 1
@@ -874,16 +883,17 @@ did not route.
      - entry (251.0, 2.2), repeater at y = 112.1, root (251.0, 224.4)
      - 224
    * - Column arm
-     - root to the column buffers at x = 147.5 and 355.5, along the channel
-       between rows 0 and 1
-     - 104
+     - root to the column buffers along the channel between rows 0 and 1,
+       at x = 143.9 and 149.3 (column 0) and 349.0 and 359.8 (column 1)
+     - 107
    * - Row arm
-     - one buffer per arm, to the tap buffers at y = 5.7 (row 0 and the
-       balance buffer) or y = 445.8 (rows 1 and 2)
+     - one buffer per arm, on M7 to the tap buffers of row 0 and the balance
+       buffer (y = 8.9 or 6.2) or of rows 1 and 2 (y = 445.8 to 450.1)
      - 220
    * - Tap arm
-     - tap buffer to the clock pin at y = 115.6, 335.9 or 556.2
-     - 110
+     - tap buffer, at x = 147.5 or 355.5, to the clock pin at y = 115.6,
+       335.9 or 556.2
+     - 106 to 110
    * - Entry to each tap
      -
      - about 660
@@ -1079,18 +1089,19 @@ that edge.
 Top
 ---
 
-At N_TILES = 8 the top has two columns of four tiles, the east column mirrored,
-around a vertical spine of 80 um. The channels between tile rows and at the
-north and south die edges are 10 um, and those at the east and west die edges
-5 um, within the 12 um limit. With 136 x 166 um tiles the die is 5 + 136 + 80 +
-136 + 5 = 362 um wide and 4 x 166 + 5 x 10 = 714 um tall. At N_TILES = 6 it
-loses the top row and is about 362 x 538 um. With the synthesized tiles of
-206.064 x 209.520 um the six-tile die is 502.956 x 671.760 um.
+The top has two columns of three tiles, the east column mirrored, around a
+vertical spine of 80.04 um. With the synthesized tiles of 206.064 x 209.520 um
+the die is 502.956 x 671.760 um. The channels between the tile rows and at the
+north and south die edges are 10.80 um, and those at the west and east die
+edges 5.42 and 5.36 um, within the 12 um limit. The plan began at eight tiles
+of 136 x 166 um (362 x 714 um), and the outline was fixed from the tiles as
+synthesized at RTL freeze.
 
-The thermal sensor keep-out is 30 x 30 um, centered 20 um west of the die
-center (181, 357), so it spans x = 146 to 176 um and y = 342 to 372 um. It
-lies in the spine between the second and third tile rows. It is a placement
-blockage and a routing blockage on M1 to M7. Power on M8 and M9 may cross it.
+The thermal sensor keep-out is 30 x 30 um. Its center lies 20 um west of the
+die's center line (x = 251.48 um) and on the channel between the second and
+third tile rows, so it spans x = 216.43 to 246.51 um and y = 430.92 to
+461.16 um, inside the spine. It is a placement blockage and a routing blockage on M1 to
+M7. Power on M8 and M9 may cross it.
 
 The top logic sits in the spine. The ingress and the clock entry are at the
 south end, and the collection at the north end. The measurement bus runs up

@@ -234,29 +234,157 @@ foreach term $flop_pins {
     $term connect $top_net
 }
 
+# Find the M7 supply shapes, which the vertical arms must clear
+set m7_shapes {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+                lappend m7_shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+
+# Middle of the nearest M7 gap on one side of x, clear over a span of y
+# The supply grid has M7 stubs in the channels as well as straps over the
+# tiles. A column arm that ended on a channel stub, or a tap wire that had to
+# jog on M6 between the straps at a tile's clock pin, left the global router
+# no room for the wide rule there (a demand of 300 tracks against 1 to 16),
+# and it rerouted one arm of the west column 16 um to the east.
+proc arm_x {x side y0 y1 shapes min_width} {
+    set edges {}
+    foreach shape $shapes {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$sy1 > $y0 && $sy0 < $y1 && $sx1 > $x - 30000 && $sx0 < $x + 30000} {
+            lappend edges [list $sx0 $sx1]
+        }
+    }
+    set best ""
+    set low ""
+    foreach edge [lsort -integer -index 0 $edges] {
+        lassign $edge high top
+        if {$low ne "" && $high - $low >= $min_width && ($low > $x || $high < $x)} {
+            set middle [expr {($low + $high) / 2}]
+            if {$side * ($middle - $x) > 0 && ($best eq "" || abs($middle - $x) < abs($best - $x))} {
+                set best $middle
+            }
+        }
+        if {$low eq "" || $top > $low} {
+            set low $top
+        }
+    }
+    if {$best eq ""} {
+        error "htree: no M7 gap on side $side of x [expr {$x / 1000.0}]"
+    }
+    return $best
+}
+
+# Offset from a buffer's centre to its output pin
+set output_offset ""
+foreach mterm [$buffer_master getMTerms] {
+    if {[$mterm getName] eq "Y"} {
+        set pin_box [$mterm getBBox]
+        set output_offset [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $buffer_width / 2}]
+    }
+}
+if {$output_offset eq ""} {
+    error "htree: $::env(HTREE_BUFFER) has no pin Y"
+}
+
+# M7 stubs of the supply grid in the channels
+set m7_stubs {}
+foreach shape $m7_shapes {
+    lassign $shape sx0 sy0 sx1 sy1
+    set over_tile 0
+    dict for {row columns} $tiles {
+        set tile [dict get $columns 0]
+        if {$sy1 > [dict get $tile bottom] && $sy0 < [dict get $tile top]} {
+            set over_tile 1
+        }
+    }
+    if {!$over_tile} {
+        lappend m7_stubs $shape
+    }
+}
+
+# Row for a tap buffer between an arm and a tile edge
+# The buffer stands where its output wire leaves the channel clear of the M7
+# stubs and its via lands clear of the M6 straps, nearest the arm.
+proc tap_y {x y edge stubs m6_shapes row_height} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set reach [expr {$dbu * 6 / 10}]
+    set side_reach [expr {$dbu * 45 / 100}]
+    set via_reach [expr {$dbu * 2 / 10}]
+    set step [expr {$edge > $y ? $row_height : -$row_height}]
+    for {set candidate $y} {($edge - $candidate) * $step > 2 * $row_height} {incr candidate $step} {
+        if {$step > 0} {
+            set low [expr {$candidate - $reach}]
+            set high $edge
+        } else {
+            set low $edge
+            set high [expr {$candidate + $reach}]
+        }
+        set clear 1
+        foreach shape $stubs {
+            lassign $shape sx0 sy0 sx1 sy1
+            if {$sx1 > $x - $side_reach && $sx0 < $x + $side_reach && $sy1 > $low && $sy0 < $high} {
+                set clear 0
+            }
+        }
+        set middle [expr {$candidate + $row_height / 2}]
+        foreach shape $m6_shapes {
+            lassign $shape sx0 sy0 sx1 sy1
+            if {$sx1 > $x - $side_reach && $sx0 < $x + $side_reach \
+                && $sy1 > $middle - $via_reach && $sy0 < $middle + $via_reach} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            return $candidate
+        }
+    }
+    error "htree: no clear row for a tap at x [expr {$x / 1000.0}] between y [expr {$y / 1000.0}] and [expr {$edge / 1000.0}]"
+}
+
 # Column buffers and the tap buffers of each row group
-# Each column has one buffer for its south arm and one for its north arm.
-# The two buffers at an arm's end stand side by side, so every tap arm has
-# the same short jog.
-set gap [expr {2 * $buffer_width}]
+# Each tap buffer has its output under its tile's clock pin, so the tap wire
+# runs straight up or down on M7. A tap that feeds the tile above starts two
+# rows above the arm, so the two taps of a group never share a row. The
+# column arms run in M7 gaps of their own, the south arm to the west of the
+# taps and the north arm to the east.
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set min_gap [expr {2 * $dbu}]
 foreach column {0 1} {
-    set x [dict get $tiles 0 $column x]
+    set pin_x [dict get $tiles 0 $column x]
     foreach group $groups y $group_y arm {south north} side {-1 1} {
-        set column_buffer [place_tree_buffer htree_column_${column}_$arm [expr {$x + $side * $gap / 2}] $column_y]
+        set taps {}
+        foreach load $group {
+            set tile [dict get $tiles $load $column]
+            set edge [expr {[dict get $tile bottom] > $y ? [dict get $tile bottom] : [dict get $tile top]}]
+            set start [expr {$edge > $y ? $y + 2 * $row_height : $y}]
+            lappend taps $load [tap_y $pin_x $start $edge $m7_stubs $m6_straps $row_height]
+        }
+        set tap_rows [dict values $taps]
+        set low [expr {[tcl::mathfunc::min $column_y {*}$tap_rows] - $dbu}]
+        set high [expr {[tcl::mathfunc::max $column_y {*}$tap_rows] + $dbu}]
+        set x [arm_x $pin_x $side $low $high $m7_shapes $min_gap]
+        puts [format "htree: %s arm of column %d on M7 at x %.3f" $arm $column [expr {$x / 1000.0}]]
+        set column_buffer [place_tree_buffer htree_column_${column}_$arm [expr {$x - $output_offset}] $column_y]
         [$column_buffer findITerm A] connect $columns_net
         set column_net [tree_net htree_column_${column}_$arm]
         [$column_buffer findITerm Y] connect $column_net
-        set loads $group
-        if {[llength $loads] == 1} {
-            lappend loads balance
+        if {[llength $group] == 1} {
+            set balance [place_tree_buffer htree_balance_$column $x [lindex $tap_rows 0]]
+            [$balance findITerm A] connect $column_net
         }
-        foreach load $loads load_side {-1 1} {
-            set name [expr {$load eq "balance" ? "htree_balance_$column" : "htree_tap_${load}_$column"}]
-            set buffer [place_tree_buffer $name [expr {$x + $load_side * $gap / 2}] $y]
+        dict for {load tap_row} $taps {
+            set buffer [place_tree_buffer htree_tap_${load}_$column [expr {$pin_x - $output_offset}] $tap_row]
             [$buffer findITerm A] connect $column_net
-            if {$load eq "balance"} {
-                continue
-            }
             set tap_net [tree_net htree_tap_${load}_$column]
             [$buffer findITerm Y] connect $tap_net
             [[dict get $tiles $load $column inst] findITerm clk] connect $tap_net

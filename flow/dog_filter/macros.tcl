@@ -29,16 +29,25 @@ if {$placed != [dict size $top_plan(tiles)]} {
 # No cells and no M1 to M7 routing may enter it, because of sensor noise.
 # M8 and M9 power may cross.
 lassign [lmap value $top_plan(keep_out) {expr {round($value * $dbu)}}] llx lly urx ury
-odb::dbBlockage_create $block $llx $lly $urx $ury
+
+# Keep cells a margin away from the routing blockage
+# Buffers that the repair placed against the blockage's west edge had their
+# pins 0.1 um from its M2 obstruction, and the detailed router left M2
+# spacing violations there after three rounds.
+set margin [expr {round(1.08 * $dbu)}]
+set place_llx [expr {$llx - $margin}]
+set place_lly [expr {$lly - $margin}]
+set place_urx [expr {$urx + $margin}]
+set place_ury [expr {$ury + $margin}]
+odb::dbBlockage_create $block $place_llx $place_lly $place_urx $place_ury
 
 # Split the rows at the keep-out
 # The tap inserter ignores placement blockages, so rows that cross the
-# keep-out are cut into a west and an east part before taps go in. The rows
-# that only touch it are cut too, because their outer rail there lies in the
-# M1 blockage, and a cell under it would have no supply.
+# keep-out and its margin are cut into a west and an east part before taps
+# go in.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] > $ury || [$box yMax] < $lly} {
+    if {[$box yMin] >= $place_ury || [$box yMax] <= $place_lly} {
         continue
     }
     set site [$row getSite]
@@ -49,8 +58,8 @@ foreach row [$block getRows] {
     set row_urx [$box xMax]
     set row_y [$box yMin]
     odb::dbRow_destroy $row
-    set west_sites [expr {($llx - $row_llx) / $site_width}]
-    set east_start [expr {$row_llx + (($urx - $row_llx + $site_width - 1) / $site_width) * $site_width}]
+    set west_sites [expr {($place_llx - $row_llx) / $site_width}]
+    set east_start [expr {$row_llx + (($place_urx - $row_llx + $site_width - 1) / $site_width) * $site_width}]
     set east_sites [expr {($row_urx - $east_start) / $site_width}]
     if {$west_sites > 0} {
         odb::dbRow_create $block ${name}_west $site $row_llx $row_y $orient HORIZONTAL $west_sites $site_width
