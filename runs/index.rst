@@ -415,7 +415,29 @@ the stage does not give yet.
      - 0 (router); sign-off drc passes
      - 4,380 (79.3%)
      - Sign-off closure of both levels
+   * - Top with the tree clear of the M7 stubs
+     - bd39381 tree, keep-out rows of 46011b7
+     - top
+     - detailed route and ECO; the ECO route failed with 3 M2 spacing violations at the keep-out after three rounds
+     - +41.7 (flow, before the ECO)
+     - --
+     - +5.9 (flow, before the ECO)
+     - 0
+     - 3 (ECO route)
+     - --
+     - Top tap spread and the M7 supply stubs
+   * - Top with the tree clear of the M7 stubs and a margin round the keep-out
+     - bd39381 (tile views of a2a2c0b)
+     - top
+     - final (GDS), tap report 3.30 ps at SS and 2.91 ps at FF; sign-off not yet run
+     - +16.0 (flow)
+     - 0.0
+     - +12.0 (flow, after the ECO)
+     - 0
+     - 0 (router)
+     - 263,973 with the tiles (79%)
+     - Top tap spread and the M7 supply stubs
 
-Other records: Update lane: area and timing rework (unplaced
-estimates), Mutants at the first passing bench (the survivors, with later
+Other records: Hand-off views against flat timing, Update lane: area and
+timing rework (unplaced estimates), Mutants at the first passing bench (the survivors, with later
 rounds) and Bench against the mutant survivors.

@@ -12,40 +12,49 @@ the measurement stream, sequences the frame and collects the posterior grid.
 
 ![Routed top](runs/top_routed.png)
 
-The picture shows the routed top of commit 46011b7 (503.0 x 671.8 um): six
-tiles in two columns of three, the east column mirrored, around the spine of
-standard cells with the thermal sensor's keep-out, and the clock H-tree on M6
-and M7 from the south edge to one tap per tile. The routed tile, with its
-eight SRAMs and the channels between them, is runs/tile_routed.png. `make
-pictures` draws both from the final databases.
+The picture shows the routed top of commit bd39381 (503.0 x 671.8 um): six tiles in two columns of three, the east column mirrored, around the
+spine of standard cells with the thermal sensor's keep-out, and the clock
+H-tree on M6 and M7 from the south edge to one tap per tile, its arms in M7
+gaps beside the tap wires. The routed tile, with its eight SRAMs and the
+channels between them, is runs/tile_routed.png. `make pictures` draws both
+from the final databases.
 
 ## Status
 
 The RTL is frozen at commit 624cf2a, with the outlines in the specification's
 section RTL freeze. CI runs the coverage check from there on.
 
-The design is not signed off: both levels' whole sign-off runs say
-SIGNOFF PASS, but one of the project's own checks, the tap report, misses
-its target. The tile's whole sign-off run passes every check, goals
-included, on the tile built at commit a2a2c0b (whose flow inputs have not
-changed since) and the locked limits of this revision. The top was rebuilt
-at commit 46011b7 from its synthesis on that tile's views: the H-tree is
-routed at its 160 nm rule, long wires are cut, and an ECO stage repairs the
-routed top on extracted parasitics and routes it again with 0 violations.
-The top's whole run, drc included, passes every check (SIGNOFF PASS, 29 passed; drc on 694 of 3,468
-windows in 78 min). Flat timing of both levels,
-the scan shift of every chain and the other project scripts pass on the
-same build, except the tap report: the tile taps spread by 10.84 ps at SS
-against 10 ps, which stays open (see Open items). The figures come from
-the run record Sign-off closure of both levels (commit 1df58ae) and the
-sign-off reports of those runs, and the floorplan rows from
-`scripts/check_floorplan.py` on the same routed databases. The last
-column names each level by the commit it was built at: the tile of a2a2c0b,
-whose whole sign-off ran at commit 2d4dc13, and the top of 46011b7.
+The design is not signed off. The tile's whole sign-off run passes every
+check, goals included, on the tile built at commit a2a2c0b (whose flow
+inputs have not changed since) and the locked limits of this revision. The
+top built at commit 46011b7 on that tile's views passed its whole run, drc
+included (SIGNOFF PASS, 29 passed; drc on 694 of 3,468 windows in 78 min),
+and flat timing, scan shift and the other project scripts pass on that
+build, except the tap report (10.84 ps at SS against 10 ps).
+
+Commit bd39381 changes the top's flow twice, and the top built from it
+has been routed but not yet signed off. The H-tree keeps its M7 arms and
+tap wires clear of the supply grid's M7 stubs, and the tap report on the
+routed, extracted top reads a spread of 3.30 ps at SS and 2.91 ps at FF
+(run record Top tap spread and the M7 supply stubs). The rows and the
+placement blockage now end 1.08 um outside the thermal keep-out, since
+buffers placed against its obstruction left M2 spacing violations that the
+ECO route could not clear. The whole sign-off run, flat timing, scan
+shift, the other scripts and the hand-off views have yet to run on this
+top, so the sign-off figures below are those of 46011b7. The hand-off
+views read hold more optimistic than flat timing, beyond the flat margin
+(see Open items), and release 1.0 has not been made.
+
+The figures come from the run record Sign-off closure of both levels
+(commit 1df58ae) and the sign-off reports of those runs, and the floorplan
+rows from `scripts/check_floorplan.py` on the same routed databases. The
+last column names each level by the commit it was built at: the tile of
+a2a2c0b, whose whole sign-off ran at commit 2d4dc13, and the top of
+46011b7.
 
 | Target (the specification's) | Measured | Run and commit |
 |---|---|---|
-| Sign-off of each level | tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 29 checks; the design is not signed off while the tap spread misses | whole sign-off runs, tile a2a2c0b, top 46011b7 |
+| Sign-off of each level | tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 29 checks (46011b7); the top of bd39381 not yet signed off | whole sign-off runs, tile a2a2c0b, top 46011b7 |
 | Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, one domain, uncertainty 27 ps setup and 8 ps hold | sign-off setup: tile +3.5 ps at SS, +74.5 at TT, +102.5 at FF; top +31.4 ps at SS, +141.8 at TT, +195.6 at FF | whole sign-off runs, tile a2a2c0b, top 46011b7 |
 | Modes `func` and `shift` (10 ns), full scan | both modes timed at SS, TT and FF; shift setup +9.09 ns (tile) and +8.82 ns (top); every flop a scan flop on a chain, 13,261 in a tile and 5,314 in the top | whole sign-off runs and `scripts/check_floorplan.py` on the routed databases, tile a2a2c0b, top 46011b7 |
 | Hold at SS and FF | sign-off hold: tile +31.7 ps at SS, +14.8 at TT, +1.8 at FF; top +36.2 ps at SS, +21.6 at TT, +12.1 at FF | whole sign-off runs, tile a2a2c0b, top 46011b7 |
@@ -54,7 +63,7 @@ whose whole sign-off ran at commit 2d4dc13, and the top of 46011b7.
 | Tile budgets, 545 ps on every port, -25 ps hold on link inputs | input setup +3.5 ps at SS (`meas_valid` to `meas_data_q[12]`), output setup +22.7 ps (`scan_out[0]`); port registers within 37.3 ps of their mean | tile sign-off, a2a2c0b |
 | Flat timing of both levels at SS and FF | tile-to-tile paths: setup +343.4 ps and hold +179.5 ps at SS, +547.9 and +71.0 ps at FF; whole design: +3.9 and +31.7 ps at SS, +159.8 and +1.8 ps at FF; met | `scripts/flat_timing.tcl` on both sign-off runs, tile a2a2c0b, top 46011b7 |
 | Insertion at most 595 ps, skew 100 ps | flat at SS: insertion 579.9 ps, skew 97.5 ps, met; the tile alone 337.8 ps and 86.6 ps | `scripts/clock_report.tcl`, tile a2a2c0b, top 46011b7 |
-| Tap arrivals within 10 ps | on the routed, extracted top: 10.84 ps at SS (229.0 to 239.9 ps), 10.18 ps at FF (180.8 to 190.9 ps): **not met**; the tree's arms on M6 and M7 at 160 nm | `scripts/tap_report.tcl` (`make top-taps`), top 46011b7 |
+| Tap arrivals within 10 ps | on the routed, extracted top: 3.30 ps at SS (229.4 to 232.7 ps), 2.91 ps at FF (181.4 to 184.4 ps), met; the tree's arms on M6 and M7 at 160 nm (46011b7: 10.84 and 10.18 ps, not met) | `scripts/tap_report.tcl` (`make top-taps`), top of bd39381, run record Top tap spread and the M7 supply stubs |
 | Hold buffers under 10% of cell area | tile 4.38% (8,402 buffers, 612.7 um2); top 4.54% (2,726 buffers, 198.7 um2) | `scripts/hold_buffers.py`, tile a2a2c0b, top 46011b7 |
 | SLVT at most 35% of cells | tile 1.21% of 101,546 cells, top 2.15% of 31,430 | `scripts/vt_mix.py`, tile a2a2c0b, top 46011b7 |
 | Tile utilization 53% | 51.96% placed, 54.55% routed (top 79.32% of its core with the tiles as macros) | `scripts/utilization.py`, tile a2a2c0b, top 46011b7 |
@@ -119,20 +128,23 @@ and `make top-taps` reports its tap arrivals on the routed, extracted top.
 
 ## Open items
 
-- The tile taps spread by 10.84 ps at SS and 10.18 ps at FF on the routed,
-  extracted top, against 10 ps. The west column's south arm, which feeds
-  tile 0_0, runs 16 um east of its buffers and back, a detour that the
-  global route already holds: at its buffers the arm shares one M7 gap
-  between power straps with the first row's tap net, and the router, which
-  derates M7 by 25%, found no room there for both wide wires. The tap
-  report read 0.84 ps at global route before this revision, and 3.00 ps on
-  the routed top of a2a2c0b, whose tree was routed globally without its
-  rule. Placing the vertical arms in M7 gaps of their own, as the row arms
-  now sit in M6 gaps, was tried at global route only and moved the detour
-  to the west column's north arm, so the router's capacity over tile 0_0
-  is to be read before the arms move again. The miss is listed in
-  signoff/pending. The same detour puts tile 0_0's flops latest, so flat
-  insertion reads 579.9 ps and skew 97.5 ps, within their limits.
+- The top of bd39381 (H-tree clear of the M7 stubs,
+  placement margin round the keep-out) is routed with 0 violations and
+  meets the tap spread, but its whole sign-off run, flat timing, clock
+  report, scan shift, utilization, Vt, hold-buffer and IR scripts and the
+  hand-off views have not run on it. The east column's south arm still
+  runs 8 um off its line in the global route, which makes tap 0_1 the
+  latest by about 3 ps.
+- The hand-off Liberty views read more slack than flat timing beyond the
+  flat margin: hold through the tile views by 33.6 ps at FF (margin
+  23.6 ps), the top view's input setup by 33.9 ps at SS (margin 25.3 ps).
+  The views carry one clock-to-output table for each pin. The tile views
+  that the flow wrote for the top's build give clock-to-output 17 to 57 ps
+  lower at SS than the hand-off views, for a reason not found. Flat timing
+  passes (run record Hand-off views against flat timing; listed in
+  signoff/pending).
+- Release 1.0 (a fresh clone's `make signoff`, then `signoff run
+  --release` on each level) has not been run.
 - Hold at FF is the thinnest margin: +1.8 ps in the tile (a scan path into
   `g_bank[3].u_bank_unit.slot_data[46]`, a flop that the ECO moved to a
   later leaf) and +1.8 ps flat. Setup at SS is +3.5 ps in the tile (the
