@@ -173,9 +173,38 @@ Every tree net runs at 160 nm on M6 and M7, with stubs of up to 4 um at
 the minimum width on M2 to M5 at the pins. The east column's south arm
 still detours 8 um, which now costs about 3 ps at tap 0_1, the latest.
 
+Flat timing and clock
+=====================
+
+``make metrics-flat metrics-clock`` on this top, with the parasitics that
+its whole sign-off run had extracted (the run itself was still going), and
+the tile's sign-off run of a2a2c0b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 46011b7
+     - this build
+   * - Tile-to-tile setup and hold at SS
+     - +343.4, +179.5 ps
+     - +345.8, +179.7 ps
+   * - Tile-to-tile setup and hold at FF
+     - +547.9, +71.0 ps
+     - +552.1, +74.8 ps
+   * - Whole design setup and hold at SS
+     - +3.9, +31.7 ps
+     - +3.9, +31.7 ps
+   * - Whole design setup and hold at FF
+     - +159.8, +1.8 ps
+     - +129.0, +1.8 ps
+   * - Flat insertion and skew at SS
+     - 579.9, 97.5 ps
+     - 572.3, 89.9 ps
+
 Not run
 =======
 
-At the time of this record the top's whole sign-off run, flat timing, the
-clock report, scan shift, the other project scripts and the hand-off views
-had not run on this build. The tile is unchanged.
+The top's whole sign-off run had not ended at the time of this record, and
+scan shift, the IR, utilization, Vt and hold-buffer scripts and the
+hand-off views had not run on this build. The tile is unchanged.

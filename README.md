@@ -39,9 +39,12 @@ routed, extracted top reads a spread of 3.30 ps at SS and 2.91 ps at FF
 (run record Top tap spread and the M7 supply stubs). The rows and the
 placement blockage now end 1.08 um outside the thermal keep-out, since
 buffers placed against its obstruction left M2 spacing violations that the
-ECO route could not clear. The whole sign-off run, flat timing, scan
-shift, the other scripts and the hand-off views have yet to run on this
-top, so the sign-off figures below are those of 46011b7. The hand-off
+ECO route could not clear. Flat timing passes on this top at SS and FF
+(whole design +3.9 and +1.8 ps, tile to tile +345.8 and +74.8 ps, on the
+parasitics of its sign-off run), and flat insertion and skew read 572.3 and
+89.9 ps. Its whole sign-off run, scan shift, the other scripts and the
+hand-off views have yet to run or end, so the other figures below are those
+of 46011b7. The hand-off
 views read hold more optimistic than flat timing, beyond the flat margin
 (see Open items), and release 1.0 has not been made.
 
@@ -130,9 +133,9 @@ and `make top-taps` reports its tap arrivals on the routed, extracted top.
 
 - The top of bd39381 (H-tree clear of the M7 stubs,
   placement margin round the keep-out) is routed with 0 violations and
-  meets the tap spread, but its whole sign-off run, flat timing, clock
-  report, scan shift, utilization, Vt, hold-buffer and IR scripts and the
-  hand-off views have not run on it. The east column's south arm still
+  meets the tap spread and flat timing, but its whole sign-off run had not
+  ended, and scan shift, utilization, Vt, hold-buffer and IR scripts and
+  the hand-off views have not run on it. The east column's south arm still
   runs 8 um off its line in the global route, which makes tap 0_1 the
   latest by about 3 ps.
 - The hand-off Liberty views read more slack than flat timing beyond the
