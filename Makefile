@@ -69,16 +69,27 @@ gate-frame: top-final
 	$(PYTHON) scripts/gate_frame.py
 
 # Every level from a clean checkout to GDS, then sign-off, the hand-off views
-# from its parasitics, and the project's own checks. Each step runs even
-# when an earlier one fails, and the target fails at the end if any did.
+# from its parasitics, and the project's own checks. The tile's sign-off and
+# views run beside the top's flow, and the scan and four-state checks beside
+# the top's sign-off, each into a log of its own that is printed when it ends;
+# the side job is the first that the kernel stops if memory runs out. Each
+# step runs even when an earlier one fails, and the target fails at the end
+# if any did. SIGNOFF_FLAGS passes --release and --record to both runs.
+SIGNOFF_FLAGS ?=
+SIDE_JOB = echo 1000 > /proc/self/oom_score_adj 2>/dev/null || true
 .PHONY: signoff
 signoff:
-	status=0; \
-	$(MAKE) tile-views top-final top-bumps || status=1; \
-	$(SIGNOFF) run $(TILE_CFG) -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run $(TOP_CFG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) -k top-taps scan-check four-state-check metrics handoff-check || status=1; \
+	mkdir -p $(RUNS); status=0; \
+	$(MAKE) tile-views || status=1; \
+	( $(SIDE_JOB); $(SIGNOFF) run $(TILE_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); rc=$$?; \
+	  $(MAKE) handoff-tile && exit $$rc ) > $(RUNS)/tile_signoff.log 2>&1 & tile=$$!; \
+	$(MAKE) top-final top-bumps || status=1; \
+	wait $$tile || status=1; cat $(RUNS)/tile_signoff.log; \
+	( $(SIDE_JOB); $(MAKE) -k scan-check four-state-check ) > $(RUNS)/scan_checks.log 2>&1 & scan=$$!; \
+	$(SIGNOFF) run $(TOP_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$scan || status=1; cat $(RUNS)/scan_checks.log; \
+	$(MAKE) handoff-top || status=1; \
+	$(MAKE) -k top-taps metrics handoff-check || status=1; \
 	exit $$status
 
 ci: model-check function floorplan-check four-state-check
