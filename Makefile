@@ -29,6 +29,7 @@ help:
 	@echo "make metrics          utilization, hold buffers, clock, IR and flat timing"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels (handoff-check times them against flat)"
 	@echo "make signoff          both levels to GDS, sign-off and the project's checks (hours)"
+	@echo "make release          sign-off with the release bars on both levels, after make signoff"
 	@echo "make ci               what CI runs"
 
 include flow/flow.mk
@@ -74,10 +75,13 @@ gate-frame: top-final
 # the top's sign-off, each into a log of its own that is printed when it ends;
 # the side job is the first that the kernel stops if memory runs out. Each
 # step runs even when an earlier one fails, and the target fails at the end
-# if any did. SIGNOFF_FLAGS passes --release and --record to both runs.
+# if any did. SIGNOFF_FLAGS passes --record to both runs, which renews
+# runs/signoff.csv. A release is a run of its own after that (make release),
+# because sign-off compares a release's figures with the record and will not
+# write both in one run.
 SIGNOFF_FLAGS ?=
 SIDE_JOB = echo 1000 > /proc/self/oom_score_adj 2>/dev/null || true
-.PHONY: signoff
+.PHONY: signoff release
 signoff:
 	mkdir -p $(RUNS); status=0; \
 	$(MAKE) tile-views || status=1; \
@@ -90,6 +94,13 @@ signoff:
 	wait $$scan || status=1; cat $(RUNS)/scan_checks.log; \
 	$(MAKE) handoff-top || status=1; \
 	$(MAKE) -k top-taps metrics handoff-check || status=1; \
+	exit $$status
+
+# The release bars on both levels, on what make signoff built and recorded
+release:
+	status=0; \
+	$(SIGNOFF) run $(TILE_CFG) --release -j $(SIGNOFF_CORES) --out $(RUNS)/tile_release || status=1; \
+	$(SIGNOFF) run $(TOP_CFG) --release -j $(SIGNOFF_CORES) --out $(RUNS)/top_release || status=1; \
 	exit $$status
 
 ci: model-check function floorplan-check four-state-check

@@ -358,8 +358,155 @@ puts "handoff: constraints as read in $written, clk without a driving cell"
 # Write the timing model
 # The model would otherwise carry the clock's source latency.
 set_clock_latency -source 0 [all_clocks]
+
+# Take the output loads off and read the parasitics again
+# The writer sets the ports' loads aside while it works, but OpenSTA keeps
+# the parasitics that it reduced with them when the constraints were timed
+# (a later set_load does not change them; a new read_spef does). Every
+# clock-to-output table then counted its load twice: the top's out_data[105]
+# read 690.7 ps at 10 fF in the view's session with the load set aside,
+# 663.1 ps once the parasitics were read again, and its table at 10 fF gave
+# 716.8 ps against the 690.7 ps that the same path takes. Each table adds
+# the load from its driver's own table.
+set_load 0 [all_outputs]
+sta::set_path_divider $divider
+read_spef $parasitics
+sta::set_path_divider /
+puts "handoff: output loads off, $parasitics read again"
 write_timing_model -library_name $library $out
 puts "handoff: wrote $out in [expr {[clock seconds] - $start}] s"
+
+# Derate the setup and hold arcs
+# write_timing_model sets the constraints' timing derates aside while it
+# writes, so the setup and hold arcs it gives each input leave out the
+# on-chip variation that flat timing applies inside the block: about 5% of
+# the clock and data delays behind the input. A parent derates a view's
+# delay arcs (clock to output, input to output) as it derates any cell, but
+# not its checks, so only the checks are written again here. The derates are
+# back once the writer returns. Each input's margins are found from its
+# worst path with the writer's formula, for setup the data delay less the
+# clock delay plus the check, for hold the clock delay less the data delay
+# plus the check, each input transition on its own, the data delay counted
+# from the input's own arrival. Without the derates they must give the written values, which
+# proves the reading; with them they replace those values.
+proc input_margins {ports} {
+    set margins [dict create]
+    foreach port $ports {
+        set name [get_full_name $port]
+        foreach rf {rise fall} {
+            foreach kind {max min} {
+                set found {}
+                foreach end [find_timing_paths -${rf}_from $port -path_delay $kind \
+                                 -group_path_count 1 -endpoint_path_count 1] {
+                    if {![$end is_check] || [$end is_output_delay]} continue
+                    set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+                    set clock [$end target_clk_delay]
+                    set check [$end margin]
+                    set value [expr {1e12 * ($kind eq "max" ? $data - $clock + $check : $clock - $data + $check)}]
+                    lappend found $value
+                }
+                if {[llength $found]} {
+                    dict set margins $name [expr {$kind eq "max" ? "setup" : "hold"}] $rf \
+                        [tcl::mathfunc::max {*}$found]
+                }
+            }
+        }
+    }
+    return $margins
+}
+
+set check_start [clock seconds]
+set clock_name [get_name [lindex [all_clocks] 0]]
+if {[llength [all_clocks]] != 1} {
+    fail "the constraints define [llength [all_clocks]] clocks, the view writer handles one"
+}
+set data_inputs {}
+foreach port [all_inputs] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+        lappend data_inputs $port
+    }
+}
+set derated [input_margins $data_inputs]
+unset_timing_derate
+set plain [input_margins $data_inputs]
+puts "handoff: margins of [dict size $plain] inputs found in [expr {[clock seconds] - $check_start}] s"
+
+# Read the written checks
+set channel [open $out]
+set lines [split [read $channel] "\n"]
+close $channel
+set pin ""
+set type ""
+set edge ""
+set written [dict create]
+set index 0
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set type ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set type ""
+        set related ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+    } elseif {[regexp {^\s*values\("([^"]+)"\);\s*$} $line -> value] && $edge ne ""} {
+        if {$type ni {setup_rising hold_rising} || $related ne $clock_name} {
+            fail "$out has a $type check on $pin against $related, which this script cannot derate"
+        }
+        set kind [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+        if {[dict exists $written $pin $kind $edge]} {
+            fail "$out has two $kind $edge checks on $pin"
+        }
+        dict set written $pin $kind $edge [list $value $index]
+        set edge ""
+    }
+    incr index
+}
+
+# Compare, then write the derated values
+set compared 0
+set worst_plain 0.0
+set largest {setup 0.0 hold 0.0}
+set largest_pin {setup - hold -}
+foreach pin [lsort -unique [concat [dict keys $written] [dict keys $plain]]] {
+    foreach kind {setup hold} {
+        foreach edge {rise fall} {
+            set in_lib [dict exists $written $pin $kind $edge]
+            set in_sta [dict exists $plain $pin $kind $edge]
+            if {$in_lib != $in_sta} {
+                fail "$pin has a $kind $edge check only in [expr {$in_lib ? {the written view} : {the recomputed margins}}]"
+            }
+            if {!$in_lib} continue
+            lassign [dict get $written $pin $kind $edge] value line
+            set recomputed [dict get $plain $pin $kind $edge]
+            set worst_plain [expr {max($worst_plain, abs($recomputed - $value))}]
+            if {abs($recomputed - $value) > 0.05} {
+                fail "$pin $kind $edge reads [format %.3f $recomputed] ps without derates, the writer gave $value ps"
+            }
+            if {![dict exists $derated $pin $kind $edge]} {
+                fail "$pin $kind $edge has no derated margin"
+            }
+            set new [dict get $derated $pin $kind $edge]
+            if {$new - $value > [dict get $largest $kind]} {
+                dict set largest $kind [expr {$new - $value}]
+                dict set largest_pin $kind $pin
+            }
+            lset lines $line [regsub {values\("[^"]+"\)} [lindex $lines $line] [format {values("%.5f")} $new]]
+            incr compared
+        }
+    }
+}
+if {$compared == 0} {
+    fail "$out has no setup or hold check"
+}
+if {[dict get $largest setup] <= 0 || [dict get $largest hold] <= 0} {
+    fail "the derates changed no check, largest changes [dict get $largest setup] and [dict get $largest hold] ps"
+}
+set channel [open $out w]
+puts -nonewline $channel [join $lines "\n"]
+close $channel
+puts [format "handoff: %d checks agree with the writer's within %.3f ps without derates; derated, setup grows by up to %.1f ps (%s) and hold by up to %.1f ps (%s)" \
+    $compared $worst_plain [dict get $largest setup] [dict get $largest_pin setup] [dict get $largest hold] [dict get $largest_pin hold]]
 
 # Check the model names its library and every pin
 # The supplies appear as plain pins beside the signals.

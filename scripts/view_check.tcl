@@ -84,17 +84,35 @@ proc shown {value} {
     expr {$value eq "INF" ? "-" : [format %.1f $value]}
 }
 
+# Give the worst slack of the paths that find_timing_paths finds
+# A pin's own slack property is not the worst path through it: in the flat
+# design at FF, the tile pin u_tile_0_0/north_rx_data[35] read 119.6 ps of
+# hold slack at its load while report_checks -through it gave 78.6 ps. Only
+# path ends are read here, and slacks come in seconds.
+proc path_slack {args} {
+    set values {}
+    foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+        lappend values [expr {1e12 * [$end slack]}]
+    }
+    return [worst $values]
+}
+
 # Give the times at a top port that its Liberty arcs stand for
 # An input gets the latest and earliest data arrival that setup and hold
-# allow, an output its latest and earliest arrival. Neither depends on the
-# port's own input or output delay.
-proc port_times {pin direction} {
+# allow, from the worst path that starts at it; an output, which ends its
+# paths, its latest and earliest arrival. Neither depends on the port's own
+# input or output delay.
+proc port_times {port pin direction} {
     set late {}
     set early {}
+    set setups {}
+    set holds {}
     foreach edge {rise fall} {
         if {$direction eq "input"} {
-            set setup [number $pin slack_max_$edge]
-            set hold [number $pin slack_min_$edge]
+            set setup [path_slack -${edge}_from $port -path_delay max]
+            set hold [path_slack -${edge}_from $port -path_delay min]
+            lappend setups $setup
+            lappend holds $hold
             if {$setup ne "INF"} {
                 lappend late [expr {[number $pin arrival_max_$edge] + $setup}]
             }
@@ -113,11 +131,24 @@ proc port_times {pin direction} {
     if {$direction eq "input"} {
         set late [worst $late]
         set early [expr {[llength $early] ? [tcl::mathfunc::max {*}$early] : "INF"}]
+        set setup [worst $setups]
+        set hold [worst $holds]
     } else {
         set late [expr {[llength $late] ? [tcl::mathfunc::max {*}$late] : "INF"}]
         set early [worst $early]
+        set setup [number $pin slack_max]
+        set hold [number $pin slack_min]
+        # An output ends its paths, so its own slack is a path end's: check
+        # once that path_slack reads the same figure in the same unit.
+        if {![info exists ::units_checked] && $setup ne "INF"} {
+            set from_paths [path_slack -to $port -path_delay max]
+            if {$from_paths eq "INF" || abs($from_paths - $setup) > 0.01} {
+                fail "[get_full_name $port] reads $setup ps of setup slack and [shown $from_paths] ps from its worst path"
+            }
+            set ::units_checked 1
+        }
     }
-    return [list $late $early]
+    return [list $setup $hold $late $early]
 }
 
 # Read the top's ports into rows
@@ -129,8 +160,7 @@ proc top_rows {} {
         set group [port_group top $name $direction]
         if {$group eq ""} continue
         set pin [sta::get_port_pin $port]
-        lappend rows [list top - $group $name $direction [number $pin slack_max] [number $pin slack_min] \
-            {*}[port_times $pin $direction]]
+        lappend rows [list top - $group $name $direction {*}[port_times $port $pin $direction]]
     }
     return $rows
 }
@@ -261,40 +291,32 @@ if {$side eq "flat"} {
     source [file join [file dirname [info script]] flat_timing.tcl]
     puts "$::metrics_name: port delays from [expr {[llength $outside] > 2 ? [get_full_name [lindex $outside end]] : "the clock source"}]"
 
-    # Find the worst path through each tile port
-    # A tile pin has no timing node of its own in the flat netlist. Every
-    # path through an input passes one of its loads inside the tile, and
-    # every path through an output one of its loads outside, so the worst
-    # of those loads' slacks is the worst path through the pin.
+    # Find the worst path through each group of tile ports
+    # Each tile's ports fall into groups by side and direction, and each
+    # group's worst setup and hold path through any of its pins is read with
+    # find_timing_paths -through. A pin's own slack property is not used (see
+    # path_slack).
     set timed [clock seconds]
     set rows {}
-    set unused 0
     foreach tile $tiles {
+        set groups [dict create]
         foreach pin [get_pins $tile/*] {
             set port [string range [get_full_name $pin] [string length $tile/] end]
             set direction [get_property $pin direction]
             set group [port_group tile $port $direction]
             if {$group eq ""} continue
-            set setups {}
-            set holds {}
-            set pins [$pin connected_pin_iterator]
-            while {[$pins has_next]} {
-                set other [$pins next]
-                if {![$other is_load] || !([$other is_leaf] || [$other is_top_level_port])} continue
-                set inside [string match $tile/* [get_full_name $other]]
-                if {$inside != ($direction eq "input")} continue
-                lappend setups [number $other slack_max]
-                lappend holds [number $other slack_min]
-            }
-            $pins finish
-            if {[llength $setups] == 0} {
-                incr unused
-            }
-            lappend rows [list tile $tile $group $port $direction [worst $setups] [worst $holds] - -]
+            dict lappend groups $group $pin
+        }
+        foreach group [lsort [dict keys $groups]] {
+            set pins [dict get $groups $group]
+            set direction [lindex [split $group _] end]
+            lappend rows [list tile $tile $group * $direction \
+                [path_slack -through $pins -path_delay max] [path_slack -through $pins -path_delay min] - -]
         }
     }
+    set tile_rows [llength $rows]
     set rows [concat $rows [top_rows]]
-    puts "$::metrics_name: [llength $rows] pins timed in [expr {[clock seconds] - $timed}] s, $unused tile pins without a load"
+    puts "$::metrics_name: $tile_rows tile port groups and [expr {[llength $rows] - $tile_rows}] top ports timed in [expr {[clock seconds] - $timed}] s"
 
     set channel [open $flat_table w]
     puts $channel "# level instance group port direction setup_ps hold_ps late_ps early_ps"
@@ -330,68 +352,69 @@ if {$side eq "tiles"} {
     read_top_constraints
 
     # Compare the worst slack of each tile's port groups
+    # An input of a view ends its paths at its checks, so its group is
+    # timed with -to; an output with -through.
     set timed [clock seconds]
-    foreach row $flat {
-        lassign $row level tile group port direction setup hold
-        if {$level ne "tile"} continue
-        set pin [get_pins -quiet $tile/$port]
-        if {$pin eq ""} {
-            fail "$tile/$port is no pin of the tile view"
-        }
-        set view_setup [number $pin slack_max]
-        set view_hold [number $pin slack_min]
-        dict lappend groups "$tile $group" [list $setup $hold $view_setup $view_hold]
-        foreach kind {setup hold} flat_value [list $setup $hold] view_value [list $view_setup $view_hold] {
-            if {($flat_value eq "INF") != ($view_value eq "INF")} {
-                fail "$tile/$port has a $kind check in only one of flat ([shown $flat_value]) and view ([shown $view_value]) timing"
-            }
-            if {$flat_value ne "INF"} {
-                set difference [expr {$view_value - $flat_value}]
-                if {![info exists pin_worst($kind)] || abs($difference) > abs([lindex $pin_worst($kind) 0])} {
-                    set pin_worst($kind) [list $difference $tile/$port]
-                }
-            }
+    set view_groups [dict create]
+    foreach tile $tiles {
+        foreach pin [get_pins $tile/*] {
+            set port [string range [get_full_name $pin] [string length $tile/] end]
+            set group [port_group tile $port [get_property $pin direction]]
+            if {$group eq ""} continue
+            dict lappend view_groups "$tile $group" $pin
         }
     }
-    puts "$::metrics_name: [llength $flat] flat rows matched in [expr {[clock seconds] - $timed}] s"
-
     set report [open $check_out/tiles_$corner.rpt w]
     set header [format "%-12s %-12s %10s %10s %8s %10s %10s %8s" tile group flat_setup view_setup diff flat_hold view_hold diff]
     puts $header
     puts $report $header
     set largest {setup 0.0 hold 0.0}
+    set largest_group {setup - hold -}
     set margin {setup INF hold INF}
     set compared 0
-    foreach key [lsort [dict keys $groups]] {
-        set entries [dict get $groups $key]
+    set groups 0
+    foreach row $flat {
+        lassign $row level tile group port direction setup hold
+        if {$level ne "tile"} continue
+        if {![dict exists $view_groups "$tile $group"]} {
+            fail "$tile has no $group pins in the tile view"
+        }
+        set pins [dict get $view_groups "$tile $group"]
+        set through [expr {$direction eq "input" ? "-to" : "-through"}]
+        set view_setup [path_slack $through $pins -path_delay max]
+        set view_hold [path_slack $through $pins -path_delay min]
+        incr groups
         set values {}
-        set differences {}
-        foreach kind {setup hold} column {0 1} {
-            set flat_value [worst [lmap entry $entries {lindex $entry $column}]]
-            set view_value [worst [lmap entry $entries {lindex $entry [expr {$column + 2}]}]]
+        foreach kind {setup hold} flat_value [list $setup $hold] view_value [list $view_setup $view_hold] {
+            if {($flat_value eq "INF") != ($view_value eq "INF")} {
+                fail "$tile $group has a $kind check in only one of flat ([shown $flat_value]) and view ([shown $view_value]) timing"
+            }
             set difference INF
             if {$flat_value ne "INF"} {
                 set difference [expr {$view_value - $flat_value}]
                 dict set margin $kind [worst [list [dict get $margin $kind] $flat_value]]
                 if {abs($difference) > abs([dict get $largest $kind])} {
                     dict set largest $kind $difference
+                    dict set largest_group $kind "$tile $group"
                 }
                 incr compared
             }
             lappend values [shown $flat_value] [shown $view_value] [shown $difference]
         }
-        set line [format "%-12s %-12s %10s %10s %8s %10s %10s %8s" {*}$key {*}$values]
+        set line [format "%-12s %-12s %10s %10s %8s %10s %10s %8s" $tile $group {*}$values]
         puts $line
         puts $report $line
     }
     close $report
+    if {$groups != [dict size $view_groups]} {
+        fail "flat timing has $groups tile port groups, the views [dict size $view_groups]"
+    }
     if {$compared == 0} {
         fail "no tile port group has a timed path"
     }
+    puts "$::metrics_name: $groups port groups compared in [expr {[clock seconds] - $timed}] s"
     foreach kind {setup hold} {
-        if {[info exists pin_worst($kind)]} {
-            puts [format "$::metrics_name: largest %s difference of one pin %.1f ps at %s" $kind {*}$pin_worst($kind)]
-        }
+        puts [format "$::metrics_name: largest %s difference %.1f ps at %s" $kind [dict get $largest $kind] [dict get $largest_group $kind]]
     }
 
     # Judge the groups against the flat margin
