@@ -11,11 +11,11 @@ clock tree's trunk. You connect one clock, one synchronous reset, the
 What the ports do is given in the interface specification, and the design
 behind them in the specification.
 
-The figures in these notes come from the top built at commit 46011b7 on the
-tile built at commit a2a2c0b, whose flow inputs have not changed since. The
-tile's whole sign-off run on that database ran at commit 2d4dc13, and the
-top's whole sign-off run and the project's own scripts on the same builds
-are recorded at commit 1df58ae (run record Sign-off closure of both levels).
+The figures in these notes come from the release build: a fresh clone of
+commit db9ff75, whose databases are the tile built at commit a2a2c0b and the
+top built at commit bd39381 (run record Release 1.0 build from a fresh
+clone). The tile's release run and the top's whole sign-off run, and the
+project's own scripts, ran on that build.
 A figure from any other run names its run. A figure that has not been
 measured yet is marked as pending, with the name of the check that will
 give it.
@@ -165,44 +165,44 @@ from a BUFx4_ASAP7_75t_L, and the late arrivals carry the 5% derate.
      - FF
      - Run
    * - Tile taps, late
-     - 229.0 to 239.9 ps
-     - 180.8 to 190.9 ps
+     - 229.4 to 232.7 ps
+     - 181.4 to 184.4 ps
      - tap report
    * - Tap spread, late (limit 10 ps)
-     - 10.84 ps
-     - 10.18 ps
+     - 3.30 ps
+     - 2.91 ps
      - tap report
    * - Top flops, late
-     - 487.0 to 520.5 ps
-     - 316.9 to 348.0 ps
+     - 477.5 to 514.5 ps
+     - 310.2 to 343.9 ps
      - tap report
    * - Every flop of both levels, flat, late (insertion)
-     - 482.4 to 579.9 ps
+     - 482.5 to 572.3 ps
      - not measured, the clock report runs at SS
      - clock report
    * - Skew over every flop, flat (limit 100 ps)
-     - 97.5 ps
+     - 89.9 ps
      - not measured, the clock report runs at SS
      - clock report
    * - Mean arrival at the top's port registers
-     - 478.9 ps
-     - 314.2 ps
+     - 475.8 ps
+     - 312.8 ps
      - top sign-off
    * - Largest offset of a port register from that mean
      - 11.0 ps
-     - 10.2 ps
+     - 10.1 ps
      - top sign-off
 
-At TT the port registers' mean arrival is 372.9 ps and the worst clock slew
-at a top flop 38.4 ps (limit 60 ps). The flat insertion is the latest flop
-of tile 0_0, whose tap arrives last (see section `Open items`_). The clock
+At TT the port registers' mean arrival is 370.8 ps and the worst clock slew
+at a top flop 32.6 ps (limit 60 ps). The flat insertion is the latest flop
+of tile 0_1, whose tap arrives last (see section `Open items`_). The clock
 report times the flat design at SS only, so insertion and skew at FF have
 not been measured.
 
 The port budgets below count from the mean arrival at the port registers.
 Your clock tree must therefore reach the chip registers that talk to these
-ports at the block's clock pin arrival plus that latency, 478.9 ps at SS,
-372.9 ps at TT and 314.2 ps at FF. If your registers are clocked earlier or
+ports at the block's clock pin arrival plus that latency, 475.8 ps at SS,
+370.8 ps at TT and 312.8 ps at FF. If your registers are clocked earlier or
 later, the budgets shift by the difference. The Liberty views include the
 block's clock tree in their arcs from ``clk``, and ``make handoff-check``
 measures how closely they follow flat timing (section `Timing views`_).
@@ -222,34 +222,34 @@ every input from a BUFx4_ASAP7_75t_L and loads every output with 10 fF.
    * - Ports
      - Edge
      - Outside the block
-     - Sign-off slack, top of 46011b7
+     - Sign-off slack, release build
    * - ``in_valid``, ``in_data``
      - south
      - 450 ps in
-     - setup +31.4 ps at SS (``in_valid`` to ``u_ingress.head_data[77]``),
-       hold +12.1 ps at FF (``in_data[121]``)
+     - setup +13.8 ps at SS (``in_valid`` to ``u_ingress.skid_data[23]``),
+       hold +11.4 ps at FF (``in_data[87]``)
    * - ``in_ready``
      - south
      - 450 ps out
-     - setup +220.3 ps at SS, the worst of every output
+     - setup +234.3 ps at SS, the worst of every output
    * - ``out_valid``, ``out_data``
      - north
      - 360 ps out
-     - setup at least +220.3 ps at SS, hold +73.1 ps at FF
-       (``out_data[30]``)
+     - setup at least +234.3 ps at SS, hold +73.2 ps at FF
+       (``out_data[38]``)
    * - ``out_ready``
      - north
      - 360 ps in
-     - within the top's worst setup, +31.4 ps at SS, and worst hold,
-       +12.1 ps at FF
+     - within the top's worst setup, +13.8 ps at SS, and worst hold,
+       +11.4 ps at FF
    * - ``rst_n``, ``scan_en``, ``scan_in``
      - south
      - 450 ps in
-     - ``scan_in`` setup +8.906 ns in ``shift`` at SS
+     - ``scan_in`` setup +8.911 ns in ``shift`` at SS
    * - ``scan_out``
      - south
      - 450 ps out
-     - setup +8.824 ns in ``shift`` at SS
+     - setup +8.800 ns in ``shift`` at SS
 
 Every top-level data port is registered next to its pin, so nothing
 combinational passes through the block. In ``func`` sign-off drops the
@@ -258,8 +258,8 @@ because ``scan_en`` at 0 lets no scan bit reach a register (specification,
 section Timing exceptions). The tile's own budgets are 545 ps on every
 port, with a hold budget of -25 ps on the link inputs. Flat timing across
 both levels, which is the timing sign-off of the hierarchy, reads
-+343.4 ps setup and +179.5 ps hold at SS on the tile-to-tile paths, and
-+547.9 ps and +71.0 ps at FF.
++345.8 ps setup and +179.7 ps hold at SS on the tile-to-tile paths, and
++552.1 ps and +74.8 ps at FF.
 
 Timing views
 ============
@@ -290,7 +290,21 @@ Each corner's Liberty view is written in a session of its own, because with
 several corners loaded every view got the slow clock-to-output. The views
 are written from the constraints without the driving cell on ``clk``,
 because the view would otherwise count that driver into every arc and your
-own clock driver would be counted twice.
+own clock driver would be counted twice. Two corrections follow the
+writer (run record Hand-off views against flat timing):
+
+* each input's setup and hold arcs carry the block's on-chip derates
+  (5% early and late on cells and wires, 10% on the SRAMs), which OpenSTA's
+  writer otherwise leaves out of them. Apply your own derates to the views'
+  delay arcs as to any cell, and none to their checks;
+* each output's clock-to-output table counts its load once: the writer
+  takes the output loads off and reads the parasitics again first.
+
+Each output has one clock-to-output table, from the late path, so hold
+through a view reads the late delay under your early derate. Each input's
+setup arc carries the derates over the block's whole clock path, so a view
+cannot give back the part of the tree that your launching clock shares with
+it (clock reconvergence pessimism removal).
 
 The kit has one set of extraction rules for every corner, so the SPEF files
 of the three corners carry the same wire parasitics (60.31 pF of wire
@@ -298,9 +312,10 @@ capacitance in the top at SS and at FF in sign-off). The corners differ in
 their cells only.
 
 ``make handoff-check`` times, at SS and FF, the top with the tiles as their
-views and the top's own view against flat timing of the same paths. On the
-views of the signed-off build (run record Hand-off views against flat
-timing) the views read optimistic, beyond the flat margin at both corners:
+views and the top's own view against flat timing of the same paths, each
+side's figure from the worst path through a group of ports. The figures
+below are in ps; a positive figure means that the view gives more slack
+than flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -309,17 +324,18 @@ timing) the views read optimistic, beyond the flat margin at both corners:
      - Tile views, setup and hold (flat margin)
      - Top view, setup and hold (flat margin)
    * - SS
-     - -24.5 ps (204.9), +75.5 ps (83.0)
-     - +33.9 ps (25.3), +43.8 ps (48.6)
+     - +13.7 ps (220.8), +14.9 ps (84.8)
+     - -12.4 ps at ``out_ready`` (6.3), +21.6 ps at ``out_valid`` (45.8)
    * - FF
-     - +16.4 ps (462.8), +33.6 ps (23.6)
-     - +22.0 ps (159.8), +26.4 ps (41.1)
+     - +8.8 ps (461.2), +8.7 ps (23.3)
+     - +10.6 ps (129.0), +11.6 ps (39.7)
 
-A positive figure means that the view gives more slack than flat timing.
-The views carry one clock-to-output table for each output, so hold through
-them uses late delays. Judge hold at the block's edge with margin, or time
-the block flat from its netlist and SPEF, as this project's own sign-off
-does. TT was not compared.
+These are from the release build (run record Release 1.0 build from a
+fresh clone). At SS the top view's setup arc at ``out_ready`` is 12.4 ps
+more pessimistic than flat timing, beyond the flat margin of 6.3 ps, which
+the project lists as a miss: budget that input from the view with that in
+mind, or time the block flat. Judge hold at the block's outputs with the
+margin above. TT was not compared.
 
 Reset
 =====
@@ -443,16 +459,18 @@ left out.
      - 1%
    * - Top, at the bump feed
      - 1.24% (8.67 mV)
-     - 1.29% (9.00 mV)
+     - 1.58% (11.1 mV)
      - 2%
    * - Both levels added
      - 1.76%
      - 1.73%
      - 3%
 
-The top's worst drop is at the tiles' mid-height, in ``u_tile_1_0`` for VDD
-and ``u_tile_0_1`` for VSS. ``scripts/ir_levels.py`` adds the tile's worst
-cell to the top's worst drop at a tile.
+The top's worst VDD drop is at the tiles' mid-height, in ``u_tile_1_0``;
+its worst VSS drop, 11.1 mV, is at the H-tree's tap buffer
+``htree_tap_2_0``, and its worst VSS drop at a tile 9.00 mV, in
+``u_tile_0_1``. ``scripts/ir_levels.py`` adds the tile's worst cell to the
+top's worst drop at a tile (release build).
 
 Corners and estimates
 =====================
@@ -479,8 +497,10 @@ taken as their LEF pins.
 Open items
 ==========
 
-The design is not signed off. Both levels' whole sign-off runs say SIGNOFF
-PASS with 29 checks, but one of the project's own checks misses its target.
+The design is not signed off yet. The tile's release run and the top's
+whole run say SIGNOFF PASS with 29 checks, and the project's own checks
+meet their targets, but the top's release run has not been run, and the
+timing views miss at SS (section `Timing views`_).
 
 .. list-table::
    :header-rows: 1
@@ -489,31 +509,31 @@ PASS with 29 checks, but one of the project's own checks misses its target.
    * - Item
      - Figure
      - State
-   * - Tap spread
-     - 10.84 ps at SS, 10.18 ps at FF, limit 10 ps
+   * - Top's release run
+     - not run
+     - open
+   * - Timing views against flat timing
+     - top view's input setup 12.4 ps pessimistic at SS, margin 6.3 ps
      - open, listed in signoff/pending
+   * - Tap spread
+     - 3.30 ps at SS, 2.91 ps at FF, limit 10 ps
+     - met
    * - Hold at FF
      - +1.8 ps in the tile and flat
      - met, the thinnest margin
    * - Setup at SS
      - +3.5 ps in the tile (``meas_valid`` to ``meas_data_q[12]``),
-       +3.9 ps flat
+       +3.9 ps flat, +13.8 ps at the top's ingress
      - met
 
-The west column's south arm, which feeds tile 0_0, runs 16 um east of its
-buffers and back, so that tile's tap arrives about 8 ps late. The global
-route already holds the detour, where the arm shares one M7 gap between
-power straps with the first row's tap net (run record Sign-off closure of
-both levels). The same detour makes tile 0_0's flops the latest in the
-flat insertion.
+The east column's south arm, which feeds tile 0_1, runs 8 um off its line
+in the global route, so that tile's tap arrives about 3 ps after the
+others, and its flops are the latest in the flat insertion (run record Top
+tap spread and the M7 supply stubs).
 
 The following was not run or not checked on this build:
 
-* the comparison of the timing views with flat timing
-  (``make handoff-check``),
 * flat insertion delay and skew at FF,
-* the gate-level frames (``make gate-frame``), last run on the top of
-  039edd6 and the tile of 6e5d744,
 * DRC outside the windows that sign-off drew (694 of the top's 3,468
   windows and 89 of the tile's 441),
 * LVS of devices, because the kit has no LVS deck. Sign-off traced the

@@ -437,7 +437,30 @@ the stage does not give yet.
      - 0 (router)
      - 263,973 with the tiles (79%)
      - Top tap spread and the M7 supply stubs
+   * - Release build, tile (fresh clone)
+     - db9ff75 (tile stages from 1df58ae, same inputs)
+     - tile
+     - final, views, release run (SIGNOFF PASS, 29 checks)
+     - +3.5 (sign-off, SS)
+     - 0.0
+     - +1.8 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 13,995
+     - Release 1.0 build from a fresh clone
+   * - Release build, top (fresh clone)
+     - db9ff75 (same database as bd39381)
+     - top
+     - final, whole sign-off with drc (SIGNOFF PASS, 29 checks, record written); release run not yet run
+     - +13.8 (sign-off, SS)
+     - 0.0
+     - +11.4 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 4,365 (79.3%)
+     - Release 1.0 build from a fresh clone
 
-Other records: Hand-off views against flat timing, Update lane: area and
+Other records: Hand-off views against flat timing (with the derated
+checks and the load counted once), Update lane: area and
 timing rework (unplaced estimates), Mutants at the first passing bench (the survivors, with later
 rounds) and Bench against the mutant survivors.
