@@ -190,13 +190,15 @@ if {$corner ni {SS TT FF}} {
 }
 set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 set libraries {}
+set kit_libraries {}
 foreach vt {LVT SLVT} {
     foreach stem {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
                   OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
                   SIMPLE_%s_%s_nldm_211120.lib.gz} {
-        lappend libraries $platform/lib/NLDM/asap7sc7p5t_[format $stem $vt $corner]
+        lappend kit_libraries $platform/lib/NLDM/asap7sc7p5t_[format $stem $vt $corner]
     }
 }
+set libraries $kit_libraries
 if {$level eq "dog_tile"} {
     lappend libraries $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram_256x128.lib
 } else {
@@ -321,7 +323,22 @@ set constraints constraints/$level.sdc
 set ::clock_tree_built 1
 if {$step eq "liberty"} {
     unset -nocomplain ::SIGNOFF_MODE ::env(SIGNOFF_MODE)
+
+    # Hold the input driving cells back
+    # write_timing_model counts an input's driving cell into that input's
+    # setup and hold arcs, and a parent puts its own driver in front of the
+    # pin, so the driver was counted twice. Through the top's view at SS,
+    # out_ready read 12.4 ps less setup slack than in flat timing and 13.0 ps
+    # more hold slack. The cells are recorded here, and each input is driven
+    # by its cell's transition instead (below).
+    set input_drivers {}
+    rename set_driving_cell constraints_set_driving_cell
+    proc set_driving_cell {args} {
+        lappend ::input_drivers $args
+    }
     source $constraints
+    rename set_driving_cell ""
+    rename constraints_set_driving_cell set_driving_cell
     set reading flow
 } else {
     set mode [setting HANDOFF_MODE]
@@ -373,6 +390,110 @@ sta::set_path_divider $divider
 read_spef $parasitics
 sta::set_path_divider /
 puts "handoff: output loads off, $parasitics read again"
+
+# Read the input pins' capacitance from a first model
+# A parent's driver sees the pin capacitance that the view gives.
+proc pin_capacitances {path} {
+    set channel [open $path]
+    set found [dict create]
+    set pin ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+        if {$pin ne "" && [regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;} $line -> value]} {
+            dict set found $pin $value
+            set pin ""
+        }
+    }
+    close $channel
+    return $found
+}
+
+write_timing_model -library_name $library $out
+set capacitances [pin_capacitances $out]
+
+# Drive each input with its driving cell's transition
+# The transition is the one that the cell gives into the pin's capacitance,
+# from an input transition of zero as set_driving_cell assumes. A separate
+# sta session times one cell a pin, away from the block's parasitics.
+set driven [dict create]
+foreach entry $input_drivers {
+    if {[llength $entry] != 5 || [lindex $entry 0] ne "-lib_cell" || [lindex $entry 2] ne "-pin"} {
+        fail "cannot read the driving cell 'set_driving_cell $entry'"
+    }
+    set cell [lindex $entry 1]
+    set inputs [lmap lib_pin [get_lib_pins */$cell/*] {
+        if {[get_property $lib_pin direction] ne "input"} continue
+        get_name $lib_pin
+    }]
+    if {[llength $inputs] != 1} {
+        fail "the driving cell $cell has [llength $inputs] inputs, expected 1"
+    }
+    foreach port [lindex $entry 4] {
+        set name [get_full_name $port]
+        if {![dict exists $capacitances $name]} {
+            fail "$out gives no capacitance for the driven input $name"
+        }
+        dict set driven $name [list $cell [lindex $inputs 0] [lindex $entry 3] [dict get $capacitances $name]]
+    }
+}
+if {[dict size $driven] == 0} {
+    fail "the constraints drive no input"
+}
+set probe [setting HANDOFF_LOGS]/${library}_drivers
+set channel [open $probe.v w]
+set loads {}
+for {set index 0} {$index < [dict size $driven]} {incr index} {
+    lappend loads load$index
+}
+puts $channel "module input_drivers (source, [join $loads {, }]);"
+puts $channel " input source;"
+set index 0
+dict for {name entry} $driven {
+    lassign $entry cell input output capacitance
+    puts $channel " output load$index;"
+    puts $channel " $cell driver$index (.${input}(source), .${output}(load$index));"
+    incr index
+}
+puts $channel "endmodule"
+close $channel
+set channel [open $probe.tcl w]
+foreach kit_library $kit_libraries {
+    puts $channel [list read_liberty $kit_library]
+}
+puts $channel [list read_verilog $probe.v]
+puts $channel "link_design input_drivers"
+set index 0
+dict for {name entry} $driven {
+    lassign $entry cell input output capacitance
+    puts $channel [list set_load $capacitance [list get_ports load$index]]
+    puts $channel "puts \"transition $index \[get_property \[get_pins driver$index/$output\] slew_max_rise\] \[get_property \[get_pins driver$index/$output\] slew_max_fall\]\""
+    incr index
+}
+close $channel
+if {[catch {exec sta -no_splash -exit $probe.tcl 2>@1} timed]} {
+    fail "the driver session $probe.tcl stopped: $timed"
+}
+set transitions [dict create]
+foreach line [split $timed "\n"] {
+    if {[regexp {^transition (\d+) ([0-9.eE+-]+) ([0-9.eE+-]+)$} $line -> index rise fall]} {
+        dict set transitions $index [list $rise $fall]
+    }
+}
+if {[dict size $transitions] != [dict size $driven]} {
+    fail "the driver session $probe.tcl gave [dict size $transitions] transitions for [dict size $driven] inputs"
+}
+set index 0
+set largest 0.0
+dict for {name entry} $driven {
+    lassign [dict get $transitions $index] rise fall
+    set port [get_ports $name]
+    set_input_transition -rise $rise $port
+    set_input_transition -fall $fall $port
+    set largest [expr {max($largest, $rise, $fall)}]
+    incr index
+}
+puts [format "handoff: %d inputs driven by their cells' transitions, up to %.1f ps" [dict size $driven] $largest]
+
 write_timing_model -library_name $library $out
 puts "handoff: wrote $out in [expr {[clock seconds] - $start}] s"
 
@@ -507,6 +628,117 @@ puts -nonewline $channel [join $lines "\n"]
 close $channel
 puts [format "handoff: %d checks agree with the writer's within %.3f ps without derates; derated, setup grows by up to %.1f ps (%s) and hold by up to %.1f ps (%s)" \
     $compared $worst_plain [dict get $largest setup] [dict get $largest_pin setup] [dict get $largest hold] [dict get $largest_pin hold]]
+
+# Time the outputs again, one load at a time
+# The tables that write_timing_model gives leave out the wire resistance
+# between an output's driver and its load. At 10 fF, the top's out_data[4]
+# reached its port at 662.1 ps where its table gave about 653 ps (SS,
+# derates off), at a transition of 49.6 ps against 18. Each output's four
+# tables are timed again here, with the parasitics read again at every load,
+# since OpenSTA keeps the ones it reduced with the previous load. A parent
+# indexes a table by the whole net's capacitance, the view's own pin
+# capacitance included, so the port gets the index less that capacitance.
+set channel [open $out]
+set lines [split [read $channel] "\n"]
+close $channel
+set pin ""
+set direction ""
+set related ""
+set type ""
+set table ""
+set tables [dict create]
+set pin_capacitance [pin_capacitances $out]
+set index 0
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set direction ""
+        set type ""
+    } elseif {[regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> direction]} {
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set type ""
+        set related ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(template_\d+\)} $line -> table]} {
+        if {$direction ne "output" || $type ne "rising_edge" || $related ne $clock_name} {
+            fail "$out has a $table table on $pin ($direction, $type against $related), which this script cannot time"
+        }
+    } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\);} $line -> values]} {
+        dict set tables $pin $table index [lmap value [split $values ,] {string trim $value}]
+    } elseif {$table ne "" && [regexp {^\s*values\("([^"]+)"\);} $line -> values]} {
+        dict set tables $pin $table values [lmap value [split $values ,] {string trim $value}]
+        dict set tables $pin $table line $index
+        set table ""
+    }
+    incr index
+}
+if {[dict size $tables] == 0} {
+    fail "$out has no clock-to-output table"
+}
+set steps 0
+dict for {pin entry} $tables {
+    if {[dict size $entry] != 4} {
+        fail "$pin has [dict size $entry] of the four clock-to-output tables"
+    }
+    set indices [lsort -unique [lmap table [dict keys $entry] {dict get $entry $table index}]]
+    if {[llength $indices] != 1} {
+        fail "the tables of $pin have different loads"
+    }
+    set steps [expr {max($steps, [llength [lindex $indices 0]])}]
+}
+
+# Read the four table values of every output
+proc output_values {tables} {
+    set found [dict create]
+    dict for {pin entry} $tables {
+        set port_pin [sta::get_port_pin [get_ports $pin]]
+        foreach table {cell_rise cell_fall rise_transition fall_transition} property {arrival_max_rise arrival_max_fall slew_max_rise slew_max_fall} {
+            set value [get_property $port_pin $property]
+            if {![string is double -strict $value]} {
+                fail "cannot read $property of $pin: '$value'"
+            }
+            dict set found $pin $table $value
+        }
+    }
+    return $found
+}
+
+set loads_start [clock seconds]
+
+# Time every step with the parasitics read again
+set largest 0.0
+set largest_pin -
+for {set step 0} {$step < $steps} {incr step} {
+    dict for {pin entry} $tables {
+        set total [lindex [dict get $entry cell_rise index] $step]
+        set_load [expr {max(0.0, $total - [dict get $pin_capacitance $pin])}] [get_ports $pin]
+    }
+    sta::set_path_divider $divider
+    read_spef $parasitics
+    sta::set_path_divider /
+    dict for {pin values} [output_values $tables] {
+        dict for {table value} $values {
+            set old [lindex [dict get $tables $pin $table values] $step]
+            if {$table eq "cell_rise" && abs($value - $old) > abs($largest)} {
+                set largest [expr {$value - $old}]
+                set largest_pin "$pin at [lindex [dict get $tables $pin $table index] $step] fF"
+            }
+            dict set tables $pin $table values [lreplace [dict get $tables $pin $table values] $step $step $value]
+        }
+    }
+}
+dict for {pin entry} $tables {
+    dict for {table fields} $entry {
+        set line [dict get $fields line]
+        set formatted [join [lmap value [dict get $fields values] {format %.5f $value}] ,]
+        lset lines $line [regsub {values\("[^"]+"\)} [lindex $lines $line] "values(\"$formatted\")"]
+    }
+}
+set channel [open $out w]
+puts -nonewline $channel [join $lines "\n"]
+close $channel
+puts [format "handoff: %d outputs timed again at %d loads in %d s, clock to output changed by up to %.1f ps (%s)" \
+    [dict size $tables] $steps [expr {[clock seconds] - $loads_start}] $largest $largest_pin]
 
 # Check the model names its library and every pin
 # The supplies appear as plain pins beside the signals.
