@@ -34,10 +34,11 @@ metrics-vt:
 	$(ODB_PYTHON) scripts/vt_mix.py --odb $(TILE_RESULTS)/6_final.odb
 	$(ODB_PYTHON) scripts/vt_mix.py --odb $(TOP_RESULTS)/6_final.odb
 
-# Insertion delay and skew at SS
+# Insertion delay and skew at SS, where the limits bind, and figures at FF
 metrics-clock:
 	$(FLAT_ENV) FLAT_LEVEL=tile $(FLAT_STA) scripts/clock_report.tcl
 	$(FLAT_ENV) FLAT_LEVEL=top $(FLAT_STA) scripts/clock_report.tcl
+	$(FLAT_ENV) FLAT_LEVEL=top FLAT_CORNER=FF $(FLAT_STA) scripts/clock_report.tcl
 
 # IR drop of both levels
 metrics-ir:
