@@ -11,11 +11,11 @@ clock tree's trunk. You connect one clock, one synchronous reset, the
 What the ports do is given in the interface specification, and the design
 behind them in the specification.
 
-The figures in these notes come from the release build: a fresh clone of
-commit db9ff75, whose databases are the tile built at commit a2a2c0b and the
-top built at commit bd39381 (run record Release 1.0 build from a fresh
-clone). The tile's release run and the top's whole sign-off run, and the
-project's own scripts, ran on that build.
+The figures in these notes come from the release build of release 1.0,
+commit 86320bd: a fresh clone whose databases are the tile built at commit
+a2a2c0b and the top built at commit bd39381 (run record Release 1.0 build
+from a fresh clone). Both levels' release runs, the top's whole sign-off
+run, the hand-off views and the project's own scripts ran on that build.
 A figure from any other run names its run. A figure that has not been
 measured yet is marked as pending, with the name of the check that will
 give it.
@@ -178,11 +178,11 @@ from a BUFx4_ASAP7_75t_L, and the late arrivals carry the 5% derate.
      - tap report
    * - Every flop of both levels, flat, late (insertion)
      - 482.5 to 572.3 ps
-     - not measured, the clock report runs at SS
+     - 314.4 to 425.6 ps
      - clock report
-   * - Skew over every flop, flat (limit 100 ps)
+   * - Skew over every flop, flat (limit 100 ps at SS)
      - 89.9 ps
-     - not measured, the clock report runs at SS
+     - 111.2 ps
      - clock report
    * - Mean arrival at the top's port registers
      - 475.8 ps
@@ -195,9 +195,10 @@ from a BUFx4_ASAP7_75t_L, and the late arrivals carry the 5% derate.
 
 At TT the port registers' mean arrival is 370.8 ps and the worst clock slew
 at a top flop 32.6 ps (limit 60 ps). The flat insertion is the latest flop
-of tile 0_1, whose tap arrives last (see section `Open items`_). The clock
-report times the flat design at SS only, so insertion and skew at FF have
-not been measured.
+of tile 0_1, whose tap arrives last (see section `Open items`_). The
+specification measures insertion and skew at SS. At FF the top's flops
+arrive 314.4 to 348.2 ps and the tiles' 340.5 to 425.6 ps, so the skew
+there is 111.2 ps; hold at FF passes in sign-off and in flat timing.
 
 The port budgets below count from the mean arrival at the port registers.
 Your clock tree must therefore reach the chip registers that talk to these
@@ -288,23 +289,26 @@ one folder for the tile and one for the top.
 
 Each corner's Liberty view is written in a session of its own, because with
 several corners loaded every view got the slow clock-to-output. The views
-are written from the constraints without the driving cell on ``clk``,
-because the view would otherwise count that driver into every arc and your
-own clock driver would be counted twice. Two corrections follow the
+are written from the constraints without any driving cell, because the
+writer counts a driver into the arcs of its port and your own driver would
+then be counted twice. Each input is driven instead by the transition that
+the constraints' driving cell (``BUFx4_ASAP7_75t_L``) gives into the pin's
+capacitance, and ``clk`` by an ideal edge. Three corrections follow the
 writer (run record Hand-off views against flat timing):
 
 * each input's setup and hold arcs carry the block's on-chip derates
   (5% early and late on cells and wires, 10% on the SRAMs), which OpenSTA's
   writer otherwise leaves out of them. Apply your own derates to the views'
   delay arcs as to any cell, and none to their checks;
-* each output's clock-to-output table counts its load once: the writer
-  takes the output loads off and reads the parasitics again first.
+* each output's clock-to-output tables are timed again at every load of the
+  table, with the parasitics read again at each, so that they include the
+  wire between the output's driver and the pin. A table's index is the
+  whole net's capacitance, the view's own pin capacitance included;
+* the output loads are taken off before the writer runs, so that no table
+  counts its load twice.
 
 Each output has one clock-to-output table, from the late path, so hold
-through a view reads the late delay under your early derate. Each input's
-setup arc carries the derates over the block's whole clock path, so a view
-cannot give back the part of the tree that your launching clock shares with
-it (clock reconvergence pessimism removal).
+through a view reads the late delay under your early derate.
 
 The kit has one set of extraction rules for every corner, so the SPEF files
 of the three corners carry the same wire parasitics (60.31 pF of wire
@@ -324,18 +328,23 @@ than flat timing.
      - Tile views, setup and hold (flat margin)
      - Top view, setup and hold (flat margin)
    * - SS
-     - +13.7 ps (220.8), +14.9 ps (84.8)
-     - -12.4 ps at ``out_ready`` (6.3), +21.6 ps at ``out_valid`` (45.8)
+     - +12.6 ps (220.8), +14.3 ps (84.8)
+     - -4.4 ps at ``out_ready`` (6.3), +22.4 ps at ``out_valid`` (45.8)
    * - FF
-     - +8.8 ps (461.2), +8.7 ps (23.3)
-     - +10.6 ps (129.0), +11.6 ps (39.7)
+     - +7.9 ps (461.2), +8.4 ps (23.3)
+     - -2.4 ps at ``out_ready`` (129.0), +12.5 ps at ``out_valid`` (39.7)
 
-These are from the release build (run record Release 1.0 build from a
-fresh clone). At SS the top view's setup arc at ``out_ready`` is 12.4 ps
-more pessimistic than flat timing, beyond the flat margin of 6.3 ps, which
-the project lists as a miss: budget that input from the view with that in
-mind, or time the block flat. Judge hold at the block's outputs with the
-margin above. TT was not compared.
+These are from the release build (commit 86320bd, run record Release 1.0
+build from a fresh clone). Every difference is inside its flat margin. The
+largest are on hold at the outputs, from the single late table: at the
+block's outputs, budget hold with the flat margin rather than the view's
+figure. TT was not compared.
+
+The top itself was built and signed off on the tile views that the tile
+flow writes, which lack all three corrections. Against flat timing they
+read up to 35.8 ps more slack at SS and 22.0 ps at FF at the tiles' ports.
+Flat timing of the two levels, which is the figure to use, passes with
++179.7 ps of hold at SS and +74.8 ps at FF on the paths between tiles.
 
 Reset
 =====
@@ -497,10 +506,9 @@ taken as their LEF pins.
 Open items
 ==========
 
-The design is not signed off yet. The tile's release run and the top's
-whole run say SIGNOFF PASS with 29 checks, and the project's own checks
-meet their targets, but the top's release run has not been run, and the
-timing views miss at SS (section `Timing views`_).
+The design is signed off: release 1.0 (commit 86320bd) passes the sign-off
+command under the release bars at both levels, and the project's own
+checks meet their targets on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -509,15 +517,18 @@ timing views miss at SS (section `Timing views`_).
    * - Item
      - Figure
      - State
-   * - Top's release run
-     - not run
-     - open
    * - Timing views against flat timing
-     - top view's input setup 12.4 ps pessimistic at SS, margin 6.3 ps
-     - open, listed in signoff/pending
+     - within 4.4 ps of setup and 22.4 ps of hold at SS, 7.9 and 12.5 ps at FF
+     - met, hold at the outputs optimistic within margin
+   * - Tile views that the top was built on
+     - up to 35.8 ps more slack than flat timing at SS, 22.0 ps at FF
+     - within the flat margins, flat timing is the figure
    * - Tap spread
      - 3.30 ps at SS, 2.91 ps at FF, limit 10 ps
      - met
+   * - Skew at FF
+     - 111.2 ps (89.9 ps at SS, where the limit of 100 ps binds)
+     - not analysed
    * - Hold at FF
      - +1.8 ps in the tile and flat
      - met, the thinnest margin
@@ -533,7 +544,7 @@ tap spread and the M7 supply stubs).
 
 The following was not run or not checked on this build:
 
-* flat insertion delay and skew at FF,
+* the views at TT against flat timing,
 * DRC outside the windows that sign-off drew (694 of the top's 3,468
   windows and 89 of the tile's 441),
 * LVS of devices, because the kit has no LVS deck. Sign-off traced the

@@ -158,15 +158,90 @@ first two rows ran in the main checkout; the last in the release clone
 (run record Release 1.0 build from a fresh clone), on the same databases,
 where the check passes at FF and fails at SS.
 
-The tile views now follow flat timing within 13.7 ps of setup and 14.9 ps
-of hold at SS, and within 8.8 and 8.7 ps at FF. The top view's input setup is 12.4 ps pessimistic at
-``out_ready`` against a flat margin of 6.3 ps. The likely cause, not
-proven by a path report: the view's setup arc carries
-the late and early derates over the whole clock path from ``clk`` to the
-capturing flop, while flat timing gives back the part that the port's
-reference flop shares with it (clock reconvergence pessimism removal),
-which a view cannot know. The view still reads more slack than flat timing
-for hold at the top's outputs (+21.6 ps at ``out_valid``, within its
-margin), because each output has one clock-to-output table, from the late
-path. The check stays strict on both signs, so the pessimistic input setup
-is a listed miss (``handoff_views``).
+The tile views then followed flat timing within 13.7 ps of setup and
+14.9 ps of hold at SS, and within 8.8 and 8.7 ps at FF. The top view's
+input setup was 12.4 ps pessimistic at ``out_ready`` against a flat margin
+of 6.3 ps, a listed miss (``handoff_views``) until the next section found
+its cause.
+
+Input drivers and output wires (release build, commit 8782ff0)
+==============================================================
+
+The path reports of ``out_ready`` in the view writer's session and in a
+parent session with the top's view gave the cause. The earlier guess,
+clock reconvergence, was wrong: sign-off's own report of the top's input
+paths shows ``clock reconvergence pessimism 0.0000``.
+
+* **Inputs.** The writer's session drives every data input from the
+  constraints' driving cell (``BUFx4_ASAP7_75t_L``), and
+  ``write_timing_model`` counts that cell into the input's setup and hold
+  arcs: at SS the worst setup path from ``out_ready`` took 14.8 ps from its
+  input delay to the first buffer's pin, which the arc carried (+2.2 ps),
+  and a parent then puts its own driver in front of the view's pin
+  (10.1 ps). The driver was counted twice, so setup read 12.4 ps short and
+  hold 13.0 ps long. ``scripts/handoff_views.tcl`` now holds the driving
+  cells back while it reads the constraints and drives each input with the
+  transition that its cell gives into the pin's capacitance (up to 42.0 ps
+  at SS at the top, 59.3 ps at the tile), found in a separate ``sta``
+  session. The parent adds the cell's delay, and the wire from the pin into
+  the block stays in the arc.
+* **Outputs.** The writer's clock-to-output tables leave out the wire
+  resistance between an output's driver and its load. With the derates
+  off, ``out_data[4]`` reached its port at 662.1 ps with a 49.6 ps
+  transition at 10 fF, where its table gave about 653 ps and 18 ps.
+  OpenSTA also keeps the parasitics that it reduced with the previous
+  load. Each output's four tables are now timed again at every index of
+  the table, with the parasitics read again at each. The port gets the
+  index less the view's own pin capacitance, because a parent indexes the
+  table by the whole net's capacitance, that pin included. At the largest
+  indices the change reaches 1.2 ns (top ``scan_out[15]`` at 737 fF) and
+  3.3 ns (tile ``scan_out[0]`` at 1,475 fF), the delay of a long, resistive
+  port wire into such a load.
+
+``make handoff`` on the release build (commit 86320bd, same view writer as
+8782ff0) wrote the views in 35 minutes, about 10 minutes a tile corner and
+2 a top corner. Each view's checks still equal the writer's within 0.002 ps
+before the derates. ``make handoff-check`` then passed at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views (run)
+     - Tile views at SS, setup and hold (flat margin)
+     - Top view at SS
+     - Tile views at FF
+     - Top view at FF
+   * - Loads counted once, slack from path ends (release build, eb829ae)
+     - +13.7 (220.8), +14.9 (84.8)
+     - -12.4 (6.3), +21.6 (45.8)
+     - +8.8 (461.2), +8.7 (23.3)
+     - +10.6 (129.0), +11.6 (39.7)
+   * - Inputs by transition, outputs timed at each load (release build,
+       86320bd)
+     - +12.6 (220.8), +14.3 (84.8)
+     - -4.4 (6.3), +22.4 (45.8)
+     - +7.9 (461.2), +8.4 (23.3)
+     - -2.4 (129.0), +12.5 (39.7)
+   * - The flow's tile views, on which the top was built and signed off
+       (same check)
+     - +34.7 (220.8), +35.8 (84.8)
+     - --
+     - +20.9 (461.2), +22.0 (23.3)
+     - --
+
+Every difference is now inside its flat margin, and the ``handoff_views``
+row has left ``signoff/pending``. Two differences remain, both within
+margin. Each output still has one clock-to-output table, from the late
+path, so hold at the outputs reads up to 22.4 ps optimistic at SS
+(``out_valid``) and 14.3 ps at the tiles' link outputs. The top view's
+input setup is 4.4 ps pessimistic at ``out_ready``, which was not analysed
+further.
+
+The flow's own tile views (the abstract step of the tile flow) carry all
+three faults: no derates in their checks, each input's driver counted in,
+and no wire in front of the load. The top was placed, routed and signed
+off on them, so the top's sign-off reads up to 34.7 ps of setup and
+35.8 ps of hold more slack at the tiles' ports than flat timing at SS, and
+20.9 and 22.0 ps at FF. Flat timing of the same databases passes, with
++345.8 and +179.7 ps at SS and +552.1 and +74.8 ps at FF on the paths
+between tiles.

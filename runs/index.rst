@@ -438,9 +438,9 @@ the stage does not give yet.
      - 263,973 with the tiles (79%)
      - Top tap spread and the M7 supply stubs
    * - Release build, tile (fresh clone)
-     - db9ff75 (tile stages from 1df58ae, same inputs)
+     - db9ff75 (tile stages from 1df58ae, same inputs), release runs at 86320bd
      - tile
-     - final, views, release run (SIGNOFF PASS, 29 checks)
+     - final, views, release run (SIGNOFF PASS, 29 checks, at 86320bd)
      - +3.5 (sign-off, SS)
      - 0.0
      - +1.8 (sign-off, FF)
@@ -449,9 +449,9 @@ the stage does not give yet.
      - 13,995
      - Release 1.0 build from a fresh clone
    * - Release build, top (fresh clone)
-     - db9ff75 (same database as bd39381)
+     - db9ff75 (same database as bd39381), release runs at ac0daa7 and 86320bd
      - top
-     - final, whole sign-off with drc (SIGNOFF PASS, 29 checks, record written); release run not yet run
+     - final, whole sign-off with drc (SIGNOFF PASS, 29 checks, record written); release run (SIGNOFF PASS, 30 checks, at 86320bd); hand-off views pass against flat timing
      - +13.8 (sign-off, SS)
      - 0.0
      - +11.4 (sign-off, FF)
@@ -461,6 +461,7 @@ the stage does not give yet.
      - Release 1.0 build from a fresh clone
 
 Other records: Hand-off views against flat timing (with the derated
-checks and the load counted once), Update lane: area and
+checks, the load counted once, the inputs without their driver and the
+outputs timed with their wire), Update lane: area and
 timing rework (unplaced estimates), Mutants at the first passing bench (the survivors, with later
 rounds) and Bench against the mutant survivors.

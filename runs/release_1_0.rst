@@ -55,7 +55,18 @@ first record run was stopped by it beside the tile's release run and two
 Verilator builds; both were run again with nothing heavy beside them. The
 tile's first release start was stopped at once, because the clone's folder
 had no copy of the specification's lock to compare (lock N/A), and started
-again where it has one. The runs below are the complete ones.
+again where it has one.
+
+The top's release run then ran alone at commit ac0daa7 and said SIGNOFF
+PASS, 30 passed, the record check included (74 minutes, 18.7 GB). The view
+writer was corrected next (commit 8782ff0; run record Hand-off views
+against flat timing, section Input drivers and output wires) and
+``signoff/pending`` emptied (commit 86320bd), and the clone was brought to
+86320bd. There ``make handoff`` wrote every view again, ``make
+handoff-check`` passed at SS and FF, and both levels' release runs were
+made again, so that every release run names one commit. No sign-off input
+changed from ac0daa7 to 86320bd: the two top release reports list the same
+hash for each of their 34 inputs.
 
 Verdicts
 ========
@@ -66,20 +77,28 @@ Verdicts
    * - Run
      - Verdict
      - Time
-   * - Tile, ``signoff run signoff/dog_tile.toml --release``
+   * - Tile, ``signoff run signoff/dog_tile.toml --release`` (commit
+       86320bd)
      - SIGNOFF PASS, 29 passed (not applicable: frozen, antenna, rebuilt,
-       levels, faults); the lock compared with the specification's
-     - 27 min at 6 cores, 12.1 GB
-   * - Top, ``signoff run signoff/dog_filter.toml --record`` (whole run)
+       levels, faults); the lock compared with the specification's, the
+       record check passed; drc on 89 of 441 windows
+     - 38 min at 4 cores, 12.1 GB
+   * - Top, ``signoff run signoff/dog_filter.toml --record`` (whole run,
+       commit ac0daa7's inputs)
      - SIGNOFF PASS, 29 passed (not applicable: frozen, antenna, rebuilt,
        faults, record); drc inside the run on 694 of 3,468 windows
        (4,213 s); 13 figures written to ``runs/signoff.csv``
      - 70 min at 8 cores, 19.0 GB
-   * - Top, ``signoff run signoff/dog_filter.toml --release``
-     - not run yet: it compares its figures with the record
-       that the top's whole run writes, so it can only follow that run,
-       and both take about 80 minutes
-     - --
+   * - Top, ``signoff run signoff/dog_filter.toml --release`` (commit
+       86320bd)
+     - SIGNOFF PASS, 30 passed (not applicable: frozen, antenna, rebuilt,
+       faults); the lock compared, the record check passed (15 of 15), drc
+       on 694 of 3,468 windows (4,338 s)
+     - 73 min at 8 cores, 19.4 GB
+
+Earlier complete runs with the same inputs: the tile under the release
+bars at 6 cores (SIGNOFF PASS, 29 passed, 27 min) and the top under the
+release bars at commit ac0daa7 (SIGNOFF PASS, 30 passed, 74 min).
 
 The tile's figures equal the record's (``runs/signoff.csv``): setup
 +3.5 ps at SS (the input ``meas_valid`` to ``meas_data_q[12]``), +74.5 at
@@ -116,7 +135,31 @@ them):
 The setup margin at SS fell from +31.4 to +13.8 ps, on the ingress path
 from ``in_valid`` (whose budget counts from the port registers' mean clock
 arrival) to ``u_ingress.skid_data[23]``; the flow's own figure for this top
-was +16.0 ps. The path has not been analysed further.
+was +16.0 ps. The sign-off path report at SS gives its parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ps
+   * - Reference clock, late (``u_collect...entry[3][52]``), plus the 450 ps budget
+     - 957.9
+   * - Data, port to ``D``: input buffer, AND4x1, three buffers that fan
+       ``in_valid`` out to the skid register's 56-bit loads, NOR2, AO21 and a
+       hold buffer (22.5 ps)
+     - 332.4
+   * - Capture clock, early, one period later
+     - 1,347.2
+   * - Uncertainty and setup time
+     - -43.2
+   * - Slack
+     - +13.8
+
+The skid register's early clock is 69.7 ps before the reference
+register's late one: about 48 ps of that is the 5% late and early derates
+on the tree, and about 21 ps is the skid register's earlier leaf. The
+earlier build's reports were not kept, so which of these parts moved
+between the two builds was not found.
 
 The project's scripts on this build
 ===================================
@@ -153,21 +196,54 @@ The project's scripts on this build
    * - ``scripts/ir_levels.py``
      - VDD 12.29 mV (1.756%), VSS 12.13 mV (1.733%) across both levels,
        limit 3%; the tile 0.52% and 0.45%, the top 1.24% and 1.58%
-   * - ``make handoff``, ``make handoff-check``
-     - views of both levels, each Liberty view's checks equal to the writer's
-       within 0.001 ps before the derates; against flat timing, FF passes
-       (tile views within 8.8 ps, top view within 11.6 ps) and SS fails on
-       the top view's input setup at ``out_ready``, 12.4 ps pessimistic
-       against a flat margin of 6.3 ps (listed as ``handoff_views``; run
-       record Hand-off views against flat timing)
+   * - ``make handoff``, ``make handoff-check`` (commit 86320bd)
+     - views of both levels in 35 min, each Liberty view's checks equal to
+       the writer's within 0.002 ps before the derates; against flat
+       timing, SS passes (tile views within 12.6 ps of setup and 14.3 ps of
+       hold, margins 220.8 and 84.8 ps; top view within 4.4 and 22.4 ps,
+       margins 6.3 and 45.8 ps) and FF passes (7.9 and 8.4 ps, margins
+       461.2 and 23.3 ps; 2.4 and 12.5 ps, margins 129.0 and 39.7 ps). Run
+       record Hand-off views against flat timing
+   * - ``scripts/clock_report.tcl`` at FF (flat, top, script of 85e0611
+       on the same build)
+     - insertion 425.6 ps, skew 111.2 ps (figures only: the specification
+       measures both at SS); the top's flops 314.4 to 348.2 ps late, the
+       tiles' 340.5 to 425.6 ps (324.8 s, 7.9 GB)
    * - ``make gate-frame`` (main checkout, same top database)
      - 23 seeds and 8 targeted clock-gate runs, each 3,073 of 3,073 beats
        matched, 0 failed (1,825 s)
 
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - dog_tile
+     - dog_filter
+   * - GDS
+     - 127 MB
+     - 197 MB
+   * - LEF
+     - 152 kB
+     - 56 kB
+   * - Liberty slow, typical, fast
+     - 708 kB each
+     - 260 kB each
+   * - Netlist
+     - 12 MB
+     - 3.6 MB
+   * - SPEF SS, TT, FF
+     - 154 MB each
+     - 51 MB each
+   * - SDC func, shift
+     - 412, 388 kB
+     - 144, 144 kB
+
 Not run
 =======
 
-* The top's release run (above).
-* Flat insertion and skew at FF: the clock report times SS only.
 * DRC outside the windows that sign-off drew, and LVS of devices (the kit
   has no LVS deck).
+* The hand-off views at TT were not compared with flat timing.

@@ -24,32 +24,24 @@ from the final databases.
 The RTL is frozen at commit 624cf2a, with the outlines in the specification's
 section RTL freeze. CI runs the coverage check from there on.
 
-The design is not signed off yet: release 1.0 still lacks the top's run under
-the release bars. Both levels' sign-off runs on the release build say SIGNOFF
-PASS with 29 checks, flat timing passes at SS and FF, and every project
-script passes on the same build except the hand-off views' comparison with
-flat timing at SS (see Open items).
+Both levels are signed off. Release 1.0 is commit 86320bd: on a fresh clone
+of it, built from an empty `build/`, `signoff run --release` says SIGNOFF
+PASS for the tile (29 checks) and for the top (30 checks, the record
+included), with `signoff/pending` empty and no `tb/pending`. Flat timing
+passes at SS and FF, and every project script passes on the same build,
+the hand-off views' comparison with flat timing included (see Release 1.0).
 
-Release 1.0 was built from a fresh clone of commit db9ff75 (run record
-Release 1.0 build from a fresh clone): `make signoff` built both levels to
-GDS, and the sign-off runs and the project's scripts then ran on that
-build, with the hand-off view scripts of eb829ae. Its databases are the
-tile of a2a2c0b (same timing, views and ECO) and the top of bd39381 (same
-MD5 sum of the final database), so the figures below name those builds. The
-tile's release run (`signoff run --release`) says SIGNOFF PASS with 29
-checks. The top's whole run, which writes the record that its release run
-compares with, says SIGNOFF PASS with 29 checks, drc included (694 of
-3,468 windows), and renewed `runs/signoff.csv`; the top's release run has
-not been run.
-
-The figures come from the sign-off reports of those runs and the project's
-scripts on the same build (run record Release 1.0 build from a fresh clone),
-and the floorplan rows from `scripts/check_floorplan.py` on the routed
-databases.
+The release build's databases are the tile of a2a2c0b (same timing, views
+and ECO) and the top of bd39381 (same MD5 sum of the final database), so
+the figures below name those builds as well. They come from the sign-off
+reports of the release runs, the top's whole run that wrote the record,
+and the project's scripts on the same build (run record Release 1.0 build
+from a fresh clone); the floorplan rows come from
+`scripts/check_floorplan.py` on the routed databases.
 
 | Target (the specification's) | Measured | Run and commit |
 |---|---|---|
-| Sign-off of each level | tile SIGNOFF PASS under the release bars, 29 checks; top SIGNOFF PASS in its whole run, 29 checks (its release run not yet run) | `signoff run --release` on the tile and the whole run (`--record`) of the top, release build |
+| Sign-off of each level | tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks; both under the release bars | `signoff run --release` on both levels, commit 86320bd (release build) |
 | Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, one domain, uncertainty 27 ps setup and 8 ps hold | sign-off setup: tile +3.5 ps at SS, +74.5 at TT, +102.5 at FF; top +13.8 ps at SS, +112.6 at TT, +164.8 at FF | sign-off runs of the release build (tile of a2a2c0b, top of bd39381) |
 | Modes `func` and `shift` (10 ns), full scan | both modes timed at SS, TT and FF; shift setup +9.09 ns (tile) and +8.80 ns (top); every flop a scan flop on a chain, 13,261 in a tile and 5,314 in the top | sign-off runs and `scripts/check_floorplan.py` on the routed databases, release build |
 | Hold at SS and FF | sign-off hold: tile +31.7 ps at SS, +14.8 at TT, +1.8 at FF; top +36.6 ps at SS, +22.4 at TT, +11.4 at FF | sign-off runs, release build |
@@ -57,7 +49,7 @@ databases.
 | Output 360 ps (`out_*`) | every output at least +234.3 ps setup at SS, `out_data` hold +73.2 ps at FF; `out_ready` within the top's worst, +13.8 and +11.4 ps | top sign-off, release build |
 | Tile budgets, 545 ps on every port, -25 ps hold on link inputs | input setup +3.5 ps at SS (`meas_valid` to `meas_data_q[12]`), output setup +22.7 ps; port registers within 37.3 ps of their mean | tile sign-off, release build |
 | Flat timing of both levels at SS and FF | tile-to-tile paths: setup +345.8 ps and hold +179.7 ps at SS, +552.1 and +74.8 ps at FF; whole design: +3.9 and +31.7 ps at SS, +129.0 and +1.8 ps at FF; met | `scripts/flat_timing.tcl` on both sign-off runs, release build |
-| Insertion at most 595 ps, skew 100 ps | flat at SS: insertion 572.3 ps, skew 89.9 ps, met; the tile alone 337.8 ps and 86.6 ps | `scripts/clock_report.tcl`, release build |
+| Insertion at most 595 ps, skew 100 ps (measured at SS) | flat at SS: insertion 572.3 ps, skew 89.9 ps, met; the tile alone 337.8 ps and 86.6 ps; flat at FF, figures only: 425.6 ps and 111.2 ps | `scripts/clock_report.tcl`, release build (FF with the script of 85e0611) |
 | Tap arrivals within 10 ps | on the routed, extracted top: 3.30 ps at SS (229.4 to 232.7 ps), 2.91 ps at FF (181.4 to 184.4 ps), met; every tree net on M6 and M7 at 160 nm | `scripts/tap_report.tcl` (`make top-taps`), release build; run record Top tap spread and the M7 supply stubs |
 | Hold buffers under 10% of cell area | tile 4.38% (8,402 buffers, 612.7 um2); top 4.44% (2,661 buffers, 194.0 um2) | `scripts/hold_buffers.py`, release build |
 | SLVT at most 35% of cells | tile 1.21% of 101,546 cells, top 1.60% of 31,176 | `scripts/vt_mix.py`, release build |
@@ -78,6 +70,7 @@ databases.
 | No control output unknown after reset | 69 control outputs known for 400 cycles after a 6-cycle reset | `scripts/four_state.py` (in CI), release build |
 | Global route overflow | 0 at both levels | flow logs, release build |
 | DRC, LVS, antennas | tile and top: 0 router violations, sign-off routing, drc and LVS pass (top drc on 694 of 3,468 windows, 70 min inside the whole run); ASAP7 has no antenna rules | sign-off runs, release build |
+| Hand-off views against flat timing (within the flat margin) | SS: tile views within 12.6 ps of setup and 14.3 ps of hold (margins 220.8 and 84.8), top view within 4.4 and 22.4 ps (6.3 and 45.8); FF: 7.9 and 8.4 ps (461.2 and 23.3), 2.4 and 12.5 ps (129.0 and 39.7); met | `make handoff-check`, commit 86320bd (release build) |
 
 ## Using the repository
 
@@ -124,34 +117,47 @@ and `make top-taps` reports its tap arrivals on the routed, extracted top.
 
 ## Release 1.0
 
-Not made yet. The release build is a fresh clone of commit db9ff75, with the
-hand-off view scripts of eb829ae and the record of ac0daa7 (run record
-Release 1.0 build from a fresh clone). On it the tile's release run says
-SIGNOFF PASS (29 checks, the lock compared); the top's whole run says SIGNOFF
-PASS (29 checks) and wrote the record; the top's release run is still to
-run, after which this section will name the release commit.
+Release 1.0 is commit 86320bd (run record Release 1.0 build from a fresh
+clone). A clone of main was built from an empty `build/` by `make signoff`:
+both levels to GDS and views, the sign-off command on each, and the
+project's scripts. It was brought to 86320bd, whose changes since the build
+touch no sign-off input (the release reports list the same hash for every
+input as the earlier runs), and there:
+
+| Run | Verdict | Time |
+|---|---|---|
+| `signoff run signoff/dog_tile.toml --release` | SIGNOFF PASS, 29 passed, lock compared, record check passed | 38 min, 12.1 GB |
+| `signoff run signoff/dog_filter.toml --release` | SIGNOFF PASS, 30 passed, lock compared, record check passed (15 of 15), drc on 694 of 3,468 windows | 73 min, 19.4 GB |
+| `make handoff`, `make handoff-check` | views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of `func` and `shift`); PASS at SS and FF | 35 min and 24 min |
+
+The top's whole run with `--record` (SIGNOFF PASS, 29 checks) wrote
+`runs/signoff.csv` on the same inputs before the release runs.
 
 ## Open items
 
-- The top's release run (`signoff run signoff/dog_filter.toml --release`,
-  `make release`) has not been run: it compares its figures with the record
-  that the top's whole run wrote, so it follows that run, and each takes
-  about 70 to 80 minutes. Until it passes, release 1.0 is not made.
-- The hand-off Liberty views follow flat timing at FF (tile views within
-  8.8 ps, the top view within 11.6 ps), but at SS the top view's setup arc
-  at `out_ready` reads 12.4 ps less slack than flat timing, against a flat
-  margin of 6.3 ps; the likely cause, not proven, is that a view's derated
-  setup arc cannot give back the clock path that the port's reference flop
-  shares with the capturing flop. Each output still has one
-  clock-to-output table, from the late path (+21.6 ps optimistic for hold
-  at `out_valid` at SS, within its margin). Flat timing passes (run record
-  Hand-off views against flat timing; listed in signoff/pending).
+- The top was placed, routed and signed off on the tile views that the tile
+  flow writes, which lack the hand-off views' three corrections (derated
+  checks, inputs without their driver, outputs timed with their wire).
+  Against flat timing they read up to 34.7 ps more setup slack and 35.8 ps
+  more hold slack at SS at the tiles' ports, and 20.9 and 22.0 ps at FF, all
+  inside the flat margins. Flat timing, which passes, is the figure to use
+  (run record Hand-off views against flat timing).
+- Each output of a hand-off view has one clock-to-output table, from the
+  late path, so hold at the outputs reads up to 22.4 ps optimistic at SS
+  (top view, `out_valid`), within its flat margin of 45.8 ps.
+- Flat skew at FF is 111.2 ps: the top's flops arrive 314.4 to 348.2 ps
+  and the tiles' 340.5 to 425.6 ps. The specification measures skew at SS
+  (89.9 ps, limit 100 ps); hold at FF passes in sign-off (+1.8 ps in the
+  tile, +11.4 ps at the top) and flat (+1.8 ps). The cause was not analysed.
 - The east column's south arm of the H-tree runs 8 um off its line in the
   global route, which makes tap 0_1 the latest by about 3 ps (spread
   3.30 ps against 10 ps).
 - The top's setup at SS is +13.8 ps (was +31.4 ps on 46011b7), on the
-  ingress path from `in_valid` against its port budget; the change has not
-  been analysed.
+  ingress path from `in_valid` to `u_ingress.skid_data[23]` against its port
+  budget: the skid register's early clock comes 69.7 ps before the
+  reference register's late one, and the enable fans out through three
+  buffers and a hold buffer. Which part moved since 46011b7 was not found,
+  because that build's reports were not kept.
 - Hold at FF is the thinnest margin: +1.8 ps in the tile (a scan path into
   `g_bank[3].u_bank_unit.slot_data[46]`, a flop that the ECO moved to a
   later leaf) and +1.8 ps flat. Setup at SS is +3.5 ps in the tile (the
@@ -177,3 +183,7 @@ run, after which this section will name the release commit.
   is learned from the netlist under test, and a gate's other enable terms
   are not targeted. Rows 7 and 14 rest on a tile assertion and on the link
   model, because the ports cannot show the cycle or set up the race.
+- Not run: DRC outside the windows that sign-off drew (694 of the top's
+  3,468 and 89 of the tile's 441), LVS of devices (the kit has no LVS
+  deck), antennas (the kit has no antenna rules), and the hand-off views
+  against flat timing at TT.
