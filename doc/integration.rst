@@ -198,7 +198,10 @@ at a top flop 32.6 ps (limit 60 ps). The flat insertion is the latest flop
 of tile 0_1, whose tap arrives last (see section `Open items`_). The
 specification measures insertion and skew at SS. At FF the top's flops
 arrive 314.4 to 348.2 ps and the tiles' 340.5 to 425.6 ps, so the skew
-there is 111.2 ps; hold at FF passes in sign-off and in flat timing.
+there is 111.2 ps; hold at FF passes in sign-off and in flat timing. The
+top's flops are balanced to the tiles at SS through a chain of buffers,
+whose delay falls from SS to FF, while wire delay is the same at every
+corner, which likely explains the difference (not checked further).
 
 The port budgets below count from the mean arrival at the port registers.
 Your clock tree must therefore reach the chip registers that talk to these
@@ -528,7 +531,7 @@ checks meet their targets on the same build.
      - met
    * - Skew at FF
      - 111.2 ps (89.9 ps at SS, where the limit of 100 ps binds)
-     - not analysed
+     - hold at FF passes, cause not checked
    * - Hold at FF
      - +1.8 ps in the tile and flat
      - met, the thinnest margin

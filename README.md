@@ -148,7 +148,12 @@ The top's whole run with `--record` (SIGNOFF PASS, 29 checks) wrote
 - Flat skew at FF is 111.2 ps: the top's flops arrive 314.4 to 348.2 ps
   and the tiles' 340.5 to 425.6 ps. The specification measures skew at SS
   (89.9 ps, limit 100 ps); hold at FF passes in sign-off (+1.8 ps in the
-  tile, +11.4 ps at the top) and flat (+1.8 ps). The cause was not analysed.
+  tile, +11.4 ps at the top) and flat (+1.8 ps). From SS to FF the top's
+  flops speed up by a factor of 0.66 to 0.68 and the tiles' latest flops by
+  0.74. A likely cause, not checked further: the top's flops are balanced
+  to the tiles at SS through a chain of buffers, whose delay falls with the
+  corner, while the kit's one set of extraction rules keeps wire delay the
+  same at every corner.
 - The east column's south arm of the H-tree runs 8 um off its line in the
   global route, which makes tap 0_1 the latest by about 3 ps (spread
   3.30 ps against 10 ps).
