@@ -456,10 +456,10 @@ module dog_tile (
     .tx_credit      (cross_tx_credit)
   );
 
-  // measurement queue, eight beats for the eight credits
+  // measurement queue, ten beats for the ten credits
   dog_fifo #(
     .WIDTH (90),
-    .DEPTH (8)
+    .DEPTH (10)
   ) u_meas_queue (
     .clk       (clk),
     .rst_n     (reset_n),
@@ -516,11 +516,11 @@ module dog_tile (
     );
   end
 
-  // Hold posteriors until the top has credit. Eight entries cover every
+  // Hold posteriors until the top has credit. Ten entries cover every
   // beat that the measurement credits let into the tile.
   dog_fifo #(
     .WIDTH (128),
-    .DEPTH (8)
+    .DEPTH (10)
   ) u_post_queue (
     .clk       (clk),
     .rst_n     (reset_n),

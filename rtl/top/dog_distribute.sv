@@ -43,7 +43,7 @@ module dog_distribute #(
   end
 
   localparam int N_ROWS = N_TILES / 2;
-  localparam logic [3:0] CREDITS = 4'd8;
+  localparam logic [3:0] CREDITS = 4'd10;
 
   logic [127:0]      row_data [N_ROWS];
   logic [39:0]       row_cfg [N_ROWS];
