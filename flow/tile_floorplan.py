@@ -9,7 +9,10 @@ import re
 import sys
 from pathlib import Path
 
-TARGET_UTILIZATION = 0.53
+MAX_UTILIZATION = 0.58
+
+# Core fixed at RTL freeze, within a 2.16 um margin
+FROZEN_CORE = (201.744, 205.200)
 
 # Grids in um
 SITE_WIDTH = 0.054
@@ -112,17 +115,18 @@ def main():
     macro_area = 4 * (STATE_SIZE[0] * STATE_SIZE[1] + ACCUMULATOR_SIZE[0] * ACCUMULATOR_SIZE[1])
     column_height = STATE_SIZE[1] + ACCUMULATOR_SIZE[1]
 
-    # Estimate taps from a first outline, then size the core
-    estimate = math.sqrt((cell_area + macro_area) / TARGET_UTILIZATION)
-    rows = estimate / ROW_HEIGHT
-    taps = rows * (estimate / TAP_DISTANCE + 2) + column_height / ROW_HEIGHT * 8
-    core_area = (cell_area + taps * TAP_AREA + macro_area) / TARGET_UTILIZATION
-    core_height = snap_up(max(column_height + 2 * (MIN_CHANNEL + MACRO_ROW_HALO),
-                              math.sqrt(core_area)), MACRO_GRID_Y)
-    core_width = snap_up(core_area / core_height, 8 * SITE_WIDTH)
+    # Estimate taps on the frozen core
+    # The outline was sized at RTL freeze for 53% and stays fixed through later
+    # RTL changes, so the top's floorplan and the tile's pins keep their
+    # geometry. The script stops if the netlist no longer fits it.
+    core_width, core_height = FROZEN_CORE
+    rows = core_height / ROW_HEIGHT
+    taps = rows * (core_width / TAP_DISTANCE + 2) + column_height / ROW_HEIGHT * 8
     die_width = core_width + 2 * CORE_MARGIN
     die_height = core_height + 2 * CORE_MARGIN
     utilization = (cell_area + taps * TAP_AREA + macro_area) / (core_width * core_height)
+    if utilization > MAX_UTILIZATION:
+        sys.exit(f"tile floorplan: {100 * utilization:.1f}% of the frozen core, above {100 * MAX_UTILIZATION:.0f}%")
 
     # Columns, west to east in the west-column view
     macro_width = STATE_SIZE[0]
