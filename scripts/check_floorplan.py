@@ -1,4 +1,4 @@
-"""Floorplan and scan check of a placed database."""
+"""Floorplan and scan check of a database."""
 
 import argparse
 import re
@@ -17,6 +17,7 @@ MAX_TOP_CHANNEL = 12.0
 SPINE_WIDTH = 80.0
 KEEP_OUT = 30.0
 KEEP_OUT_OFFSET = 20.0
+KEEP_OUT_TOP_LEVEL = 7
 
 SPINE_PREFIXES = ("rst_n", "tile_", "cfg_", "ctl_", "sts_", "meas_", "post_", "scan_", "cross_")
 SOUTH_TOP_PREFIXES = ("clk", "rst_n", "in_", "scan_")
@@ -289,45 +290,167 @@ def trace_chains(block, checker, indices):
                    f"{len(seen)} of {len(flops)} scan flops lie on a chain")
 
 
-def check_tile(block, checker, config):
-    check_utilization(block, checker)
+def check_tile(block, checker, config, stage):
+    if stage == "floorplan":
+        print("NOT CHECKED utilization: the cells are placed at placement", flush=True)
+    else:
+        check_utilization(block, checker)
     columns = check_tile_macros(block, checker)
     if columns:
         check_channels(block, checker, columns)
         check_tile_pins(block, checker, columns)
-    trace_chains(block, checker, range(TILE_CHAINS))
+    if stage == "floorplan":
+        print("NOT CHECKED scan: the chains are stitched at placement", flush=True)
+    else:
+        trace_chains(block, checker, range(TILE_CHAINS))
     check_routing_layers(block, checker, config, "M5")
 
 
-def check_top(block, checker, config):
-    die = box_um(block, block.getDieArea())
-    centre_x = (die[0] + die[2]) / 2
-
-    # Tiles: two columns, the east one mirrored
+def top_tiles(block):
     tiles = {}
     for inst in block.getInsts():
         match = re.fullmatch(r"u_tile_(\d+)_(\d+)", inst.getName())
         if match and inst.getMaster().getName() == "dog_tile":
             tiles[(int(match.group(1)), int(match.group(2)))] = inst
+    return tiles
+
+
+def check_top_grid(block, checker, boxes, rows):
+    die = box_um(block, block.getDieArea())
+
+    # Rows and columns in line
+    skewed = [f"row {row}" for row in range(rows) if abs(boxes[(row, 0)][1] - boxes[(row, 1)][1]) > 1e-3]
+    skewed += [f"column {column}" for column in (0, 1)
+               if any(abs(boxes[(row, column)][0] - boxes[(0, column)][0]) > 1e-3 for row in range(rows))]
+    checker.report("floorplan:grid", not skewed,
+                   "tiles in line by row and column" + (f", out of line: {', '.join(skewed)}" if skewed else ""))
+
+    spine = (max(boxes[(row, 0)][2] for row in range(rows)), min(boxes[(row, 1)][0] for row in range(rows)))
+    checker.report("floorplan:spine", abs(spine[1] - spine[0] - SPINE_WIDTH) < 0.5,
+                   f"spine {spine[1] - spine[0]:.2f} um wide, expected {SPINE_WIDTH:.0f}")
+
+    # Channels at the die edges and between the rows of each column
+    gaps = {"west edge": min(boxes[(row, 0)][0] for row in range(rows)) - die[0],
+            "east edge": die[2] - max(boxes[(row, 1)][2] for row in range(rows)),
+            "south edge": min(boxes[(0, column)][1] for column in (0, 1)) - die[1],
+            "north edge": die[3] - max(boxes[(rows - 1, column)][3] for column in (0, 1))}
+    for column in (0, 1):
+        for row in range(rows - 1):
+            gaps[f"rows {row} and {row + 1} of column {column}"] = boxes[(row + 1, column)][1] - boxes[(row, column)][3]
+    widest = max(gaps, key=gaps.get)
+    narrowest = min(gaps, key=gaps.get)
+    checker.report("floorplan:channels", gaps[widest] <= MAX_TOP_CHANNEL + 1e-3 and gaps[narrowest] >= 0,
+                   f"widest channel {gaps[widest]:.2f} um ({widest}), narrowest {gaps[narrowest]:.2f} um, "
+                   f"limit {MAX_TOP_CHANNEL:.0f}")
+    return spine
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def low_metal(layer):
+    """True for a routing layer from M1 to M7."""
+    return layer is not None and layer.getType() == "ROUTING" and 1 <= layer.getRoutingLevel() <= KEEP_OUT_TOP_LEVEL
+
+
+def rect(shape):
+    return shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+
+
+def via_boxes(shape, block_via):
+    """Layer and box of each shape of a via where it stands."""
+    via = shape.getTechVia() or block_via
+    x, y = shape.getViaXY()
+    return [(box.getTechLayer(), (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
+            for box in via.getBoxes()]
+
+
+def check_keep_out_shapes(block, checker, keep_out, stage):
+    area = [round(value * block.getDbUnitsPerMicron()) for value in keep_out]
+
+    def offending(net, kind, pairs):
+        return [(net.getName(), layer.getName(), kind) for layer, box in pairs
+                if low_metal(layer) and overlaps(area, box)]
+
+    # Missing shapes fail only on a routed database
+    def unchecked(name, message):
+        if stage == "route":
+            checker.report(name, False, message)
+        else:
+            print(f"NOT CHECKED {name}: {message}", flush=True)
+
+    def summary(found):
+        layers = " ".join(sorted({layer for _, layer, _ in found}))
+        return f" ({layers}), first {found[0][2]} of {found[0][0]} on {found[0][1]}" if found else ""
+
+    # Special wires, the supply grid included
+    gridded = 0
+    special = []
+    for net in block.getNets():
+        for swire in net.getSWires():
+            gridded += 1
+            for sbox in swire.getWires():
+                if not overlaps(area, rect(sbox)):
+                    continue
+                if sbox.isVia():
+                    special += offending(net, "via", via_boxes(sbox, sbox.getBlockVia()))
+                else:
+                    special += offending(net, "wire", [(sbox.getTechLayer(), rect(sbox))])
+    if gridded:
+        checker.report("keep_outs:special_wires", not special,
+                       f"{len(special)} special wire and via shapes on M1 to M7 in the keep-out" + summary(special))
+    else:
+        unchecked("keep_outs:special_wires", "no net has special wires, so the supply grid is not built yet")
+
+    # Signal wires, path by path
+    # Every routed net is decoded, because the Python binding returns a wire's
+    # bounding box as an optional that it cannot read.
+    routed = 0
+    signal = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None:
+            continue
+        routed += 1
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        item = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(item):
+                shape = item.shape
+                if not overlaps(area, rect(shape)):
+                    continue
+                if shape.isVia():
+                    signal += offending(net, "via", via_boxes(shape, shape.getVia()))
+                else:
+                    signal += offending(net, "wire", [(shape.getTechLayer(), rect(shape))])
+    if not routed:
+        unchecked("keep_outs:signal_wires", "no net has routing, so the wire check needs a routed database")
+        return
+    checker.report("keep_outs:signal_wires", not signal,
+                   f"{len(signal)} wire and via shapes of {routed} routed nets on M1 to M7 in the keep-out"
+                   + summary(signal))
+
+
+def check_top(block, checker, config, stage):
+    die = box_um(block, block.getDieArea())
+    centre_x = (die[0] + die[2]) / 2
+
+    # Tiles: two columns, the east one mirrored
+    tiles = top_tiles(block)
     rows = len(tiles) // 2
-    checker.report("macros:tiles", len(tiles) in (6, 8) and all((row, column) in tiles
-                   for row in range(rows) for column in (0, 1)), f"{len(tiles)} tiles found")
-    if not tiles:
+    complete = len(tiles) in (6, 8) and all((row, column) in tiles for row in range(rows) for column in (0, 1))
+    checker.report("macros:tiles", complete, f"{len(tiles)} tiles found")
+    if not complete:
         return
     for (row, column), inst in sorted(tiles.items()):
         expected = "MY" if column else "R0"
         checker.report(f"macros:orientation/u_tile_{row}_{column}", inst.getOrient() == expected,
                        f"{inst.getOrient()}, expected {expected}")
     boxes = {key: box_um(block, inst.getBBox()) for key, inst in tiles.items()}
-    spine = (max(box[2] for (r, c), box in boxes.items() if c == 0),
-             min(box[0] for (r, c), box in boxes.items() if c == 1))
-    checker.report("floorplan:spine", abs(spine[1] - spine[0] - SPINE_WIDTH) < 0.5,
-                   f"spine {spine[1] - spine[0]:.2f} um wide, expected {SPINE_WIDTH:.0f}")
-    gaps = [boxes[(0, 0)][0] - die[0], die[2] - boxes[(0, 1)][2], boxes[(0, 0)][1] - die[1],
-            die[3] - boxes[(rows - 1, 0)][3]]
-    gaps += [boxes[(row + 1, 0)][1] - boxes[(row, 0)][3] for row in range(rows - 1)]
-    checker.report("floorplan:channels", max(gaps) <= MAX_TOP_CHANNEL + 1e-3,
-                   f"widest channel {max(gaps):.2f} um, limit {MAX_TOP_CHANNEL:.0f}")
+    spine = check_top_grid(block, checker, boxes, rows)
 
     # Thermal keep-out between the second and third rows, blocked for cells and M1 to M7
     middle = (boxes[(1, 0)][3] + boxes[(2, 0)][1]) / 2
@@ -343,14 +466,14 @@ def check_top(block, checker, config):
                    f"hard placement blockage over ({keep_out[0]:.1f}, {keep_out[1]:.1f}) to ({keep_out[2]:.1f}, {keep_out[3]:.1f})")
     layers = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
               if obstruction.getBBox().getTechLayer() is not None and covers(box_um(block, obstruction.getBBox()))}
-    missing = [f"M{level}" for level in range(1, 8) if f"M{level}" not in layers]
+    missing = [f"M{level}" for level in range(1, KEEP_OUT_TOP_LEVEL + 1) if f"M{level}" not in layers]
     checker.report("keep_outs:routing", not missing,
                    "routing blockage on M1 to M7" + (f", missing {' '.join(missing)}" if missing else ""))
     inside = [inst.getName() for inst in block.getInsts()
-              if inst.isPlaced() and (lambda b: b[0] < keep_out[2] and b[2] > keep_out[0]
-                                      and b[1] < keep_out[3] and b[3] > keep_out[1])(box_um(block, inst.getBBox()))]
+              if inst.isPlaced() and overlaps(box_um(block, inst.getBBox()), keep_out)]
     checker.report("keep_outs:cells", not inside,
                    f"{len(inside)} cells in the keep-out" + (f", first {inside[0]}" if inside else ""))
+    check_keep_out_shapes(block, checker, keep_out, stage)
 
     # Pins at the spine's ends
     misplaced = []
@@ -369,8 +492,10 @@ def check_top(block, checker, config):
                    f"{len(misplaced)} ports off the spine's south or north end"
                    + (f", first {misplaced[0]}" if misplaced else ""))
 
-    n_tiles = len(tiles)
-    trace_chains(block, checker, range(4 * n_tiles, 4 * n_tiles + TOP_CHAINS))
+    if stage == "floorplan":
+        print("NOT CHECKED scan: the chains are stitched at placement", flush=True)
+    else:
+        trace_chains(block, checker, range(4 * len(tiles), 4 * len(tiles) + TOP_CHAINS))
     check_routing_layers(block, checker, config, "M7")
 
 
@@ -379,9 +504,11 @@ def main():
     parser.add_argument("--level", choices=("tile", "top"), required=True)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--stage", choices=("floorplan", "place", "route"), default="place",
+                        help="flow stage of the database, where route also needs its wires and supply grid")
     args = parser.parse_args()
 
-    print(f"check_floorplan: reading {args.odb}", flush=True)
+    print(f"check_floorplan: reading {args.odb} ({args.level}, {args.stage} stage)", flush=True)
     database = odb.dbDatabase.create()
     database = odb.read_db(database, args.odb)
     if database is None or database.getChip() is None:
@@ -391,7 +518,7 @@ def main():
 
     checker = Checker()
     try:
-        (check_tile if args.level == "tile" else check_top)(block, checker, args.config)
+        (check_tile if args.level == "tile" else check_top)(block, checker, args.config, args.stage)
     except Exception as error:
         checker.report("run", False, f"the check stopped: {error!r}")
     print(f"check_floorplan: {checker.failures} failed")
