@@ -10,7 +10,7 @@ TILE_CFG = signoff/dog_tile.toml
 TOP_CFG = signoff/dog_filter.toml
 RUNS = build/signoff_runs
 
-.PHONY: help cases model-check lock function early floorplan-check ci
+.PHONY: help cases model-check lock function early floorplan-check top-floorplan-check ci
 
 help:
 	@echo "make cases            regenerate tests/cases from the reference model"
@@ -20,6 +20,7 @@ help:
 	@echo "make tile-place       tile flow through placement"
 	@echo "make tile-grt         tile global route"
 	@echo "make top-place        top flow through placement"
+	@echo "make top-floorplan-check top floorplan stage alone against the floorplan targets (CI)"
 	@echo "make top-bumps        bump feed points of the top for sign-off"
 	@echo "make top-ir-estimate  drop estimate of the top grid on the placed top"
 	@echo "make early            early sign-off of both levels"
@@ -58,6 +59,15 @@ floorplan-check: tile-place
 	CHECK_ODB=$(TILE_RESULTS)/3_place.odb $(OPENROAD) -exit -no_splash -threads 4 flow/common/check_placed.tcl
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --level tile \
 		--odb $(TILE_RESULTS)/3_place.odb --config flow/dog_tile/config.mk
+
+# Floorplan targets of the top on its floorplan
+# The floorplan has no placed cells, chains or power grid yet, so its check
+# leaves those out.
+TOP_FLOORPLAN_CHECK = $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py --level top \
+	--config flow/dog_filter/config.mk
+
+top-floorplan-check: top-floorplan
+	$(TOP_FLOORPLAN_CHECK) --stage floorplan --odb $(TOP_RESULTS)/2_3_floorplan_tapcell.odb
 
 # Early sign-off: the tile on its placed database, the top on its netlist
 early: tile-place top-synth
@@ -105,4 +115,5 @@ release:
 
 ci: model-check function floorplan-check four-state-check
 	$(MAKE) early TILE_VIEW_SOURCE=3_place
+	$(MAKE) top-floorplan-check TILE_VIEW_SOURCE=3_place
 	@echo "ci: done"

@@ -60,7 +60,8 @@ TOP_SYNTH_INPUTS = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) build/dog_ti
 TOP_PLACE_INPUTS = build/dog_filter/synth.stamp flow/dog_filter/pins.tcl flow/dog_filter/macros.tcl \
 	flow/dog_filter/pdn.tcl flow/dog_filter/pdn_clean.tcl flow/top_floorplan.py $(TOP_SYNTH_INPUTS)
 
-.PHONY: tile-synth tile-place tile-cts tile-grt tile-route tile-eco-repair tile-eco tile-final tile-views top-synth top-place
+.PHONY: tile-synth tile-place tile-cts tile-grt tile-route tile-eco-repair tile-eco tile-final tile-views top-synth top-place \
+	top-floorplan
 
 tile-synth:
 	@$(STAGE) build/dog_tile/synth.stamp --inputs $(TILE_SYNTH_INPUTS) \
@@ -151,6 +152,20 @@ top-place: top-synth
 		--run "$(PYTHON) flow/top_floorplan.py --tile-lef $(TILE_RESULTS)/dog_tile.lef --netlist $(TOP_RESULTS)/1_2_yosys.v --out build/dog_filter" \
 		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_floorplan clean_place" \
 		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan do-place"
+
+# Top floorplan alone, for CI
+# It runs top-place's floorplan steps up to the tap cells under a stamp of
+# its own, so that top-place and every later stage keep their inputs and
+# commands. The power grid is left out because it takes 2.5 of the floorplan's
+# 3.4 minutes. Run after top-place, it writes the same three databases again
+# and leaves the rest in place.
+TOP_FLOORPLAN_INPUTS = build/dog_filter/synth.stamp flow/dog_filter/pins.tcl flow/dog_filter/macros.tcl \
+	flow/top_floorplan.py $(TOP_SYNTH_INPUTS)
+
+top-floorplan: top-synth
+	@$(STAGE) build/dog_filter/floorplan.stamp --inputs $(TOP_FLOORPLAN_INPUTS) \
+		--run "$(PYTHON) flow/top_floorplan.py --tile-lef $(TILE_RESULTS)/dog_tile.lef --netlist $(TOP_RESULTS)/1_2_yosys.v --out build/dog_filter" \
+		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell"
 
 # Floorplan and scan checks on the placed databases
 .PHONY: tile-check top-check
