@@ -10,7 +10,7 @@ TILE_CFG = signoff/dog_tile.toml
 TOP_CFG = signoff/dog_filter.toml
 RUNS = build/signoff_runs
 
-.PHONY: help cases model-check lock function early floorplan-check top-floorplan-check ci
+.PHONY: help cases model-check lock function early floorplan-check top-floorplan-check top-routed-check ci
 
 help:
 	@echo "make cases            regenerate tests/cases from the reference model"
@@ -21,6 +21,7 @@ help:
 	@echo "make tile-grt         tile global route"
 	@echo "make top-place        top flow through placement"
 	@echo "make top-floorplan-check top floorplan stage alone against the floorplan targets (CI)"
+	@echo "make top-routed-check floorplan, keep-out and scan targets on the routed top (in make signoff)"
 	@echo "make top-bumps        bump feed points of the top for sign-off"
 	@echo "make top-ir-estimate  drop estimate of the top grid on the placed top"
 	@echo "make early            early sign-off of both levels"
@@ -60,14 +61,18 @@ floorplan-check: tile-place
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --level tile \
 		--odb $(TILE_RESULTS)/3_place.odb --config flow/dog_tile/config.mk
 
-# Floorplan targets of the top on its floorplan
+# Floorplan targets of the top, on its floorplan and on the routed top
 # The floorplan has no placed cells, chains or power grid yet, so its check
-# leaves those out.
+# leaves those out. The routed check also fails when the database holds no
+# routing or no grid.
 TOP_FLOORPLAN_CHECK = $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py --level top \
 	--config flow/dog_filter/config.mk
 
 top-floorplan-check: top-floorplan
 	$(TOP_FLOORPLAN_CHECK) --stage floorplan --odb $(TOP_RESULTS)/2_3_floorplan_tapcell.odb
+
+top-routed-check: top-final
+	$(TOP_FLOORPLAN_CHECK) --stage route --odb $(TOP_RESULTS)/6_final.odb
 
 # Early sign-off: the tile on its placed database, the top on its netlist
 early: tile-place top-synth
@@ -103,7 +108,7 @@ signoff:
 	$(SIGNOFF) run $(TOP_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$scan || status=1; cat $(RUNS)/scan_checks.log; \
 	$(MAKE) handoff-top || status=1; \
-	$(MAKE) -k top-taps metrics handoff-check || status=1; \
+	$(MAKE) -k top-taps top-routed-check metrics handoff-check || status=1; \
 	exit $$status
 
 # The release bars on both levels, on what make signoff built and recorded
