@@ -157,14 +157,18 @@ top-place: top-synth
 # It runs top-place's floorplan steps up to the tap cells under a stamp of
 # its own, so that top-place and every later stage keep their inputs and
 # commands. The power grid is left out because it takes 2.5 of the floorplan's
-# 3.4 minutes. Run after top-place, it writes the same three databases again
-# and leaves the rest in place.
+# 3.4 minutes. The plan files are shared with top-place, and top-bumps reads
+# bumps.csv after placement, so a plan that differs from the build's drops
+# top-place's stamp, and top-place then runs again.
 TOP_FLOORPLAN_INPUTS = build/dog_filter/synth.stamp flow/dog_filter/pins.tcl flow/dog_filter/macros.tcl \
 	flow/top_floorplan.py $(TOP_SYNTH_INPUTS)
+TOP_PLAN_DRAFT = build/dog_filter/plan_draft
 
 top-floorplan: top-synth
 	@$(STAGE) build/dog_filter/floorplan.stamp --inputs $(TOP_FLOORPLAN_INPUTS) \
-		--run "$(PYTHON) flow/top_floorplan.py --tile-lef $(TILE_RESULTS)/dog_tile.lef --netlist $(TOP_RESULTS)/1_2_yosys.v --out build/dog_filter" \
+		--run "$(PYTHON) flow/top_floorplan.py --tile-lef $(TILE_RESULTS)/dog_tile.lef --netlist $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_PLAN_DRAFT)" \
+		--run "for file in floorplan.mk floorplan.tcl bumps.csv; do cmp -s $(TOP_PLAN_DRAFT)/\$$file build/dog_filter/\$$file || rm -f build/dog_filter/place.stamp; done" \
+		--run "cp $(TOP_PLAN_DRAFT)/floorplan.mk $(TOP_PLAN_DRAFT)/floorplan.tcl $(TOP_PLAN_DRAFT)/bumps.csv build/dog_filter/" \
 		--run "$(TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell"
 
 # Floorplan and scan checks on the placed databases
