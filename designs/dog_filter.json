@@ -56,7 +56,8 @@
       "+test=saturation +verilator+rand+reset+2 +verilator+seed+50",
       "+test=stalls +seed=2 +verilator+rand+reset+2 +verilator+seed+55",
       "+test=reset +frames=1 +verilator+rand+reset+2 +verilator+seed+59",
-      "+test=workload +verilator+rand+reset+0"
+      "+test=workload +verilator+rand+reset+0",
+      "+test=pace +verilator+rand+reset+2 +verilator+seed+63"
     ]
   },
   "spec": "doc/specification.rst",

@@ -107,6 +107,19 @@ module dog_filter_tb;
   int frames_seen;
   int last_held;
 
+  // Update pace
+  typedef enum int {PACE_IDLE, PACE_ARMED, PACE_UPDATE} pace_phase_t;
+  bit pace_check;
+  pace_phase_t pace_phase;
+  int pace_frame;
+  int pace_beats;
+  int pace_early_beats;
+  longint pace_update_cycle;
+  longint pace_ready_since;
+  longint pace_header_cycle;
+  int pace_beats_at_rise;
+  bit pace_ready_last;
+
   // Frame timing
   longint frame_start_cycle [$];
   longint last_frame_end;
@@ -314,6 +327,7 @@ module dog_filter_tb;
       random_state = 32'h1;
     random_stalls = 0;
     timed_frames = 1;
+    pace_check = 0;
     case (test_name)
       "smoke", "diagonal", "short_malformed", "converging", "saturation", "workload": begin
         case_name = test_name;
@@ -326,6 +340,10 @@ module dog_filter_tb;
       "reset": begin
         case_name = "reset";
         timed_frames = 0;
+      end
+      "pace": begin
+        case_name = "workload";
+        pace_check = 1;
       end
       default: begin
         case_name = test_name;
@@ -343,9 +361,8 @@ module dog_filter_tb;
   endtask
 
   // Plan the mid-traffic resets of the reset run
-  // In the update the ingress pauses for two cycles three times in every 54
-  // beats, first before update beats 100, 102 and 108 (counted from 0). The
-  // resets after 120 to 120 + N_TILES - 1 update beats fall between pauses and
+  // In an unstalled update the ingress takes a beat every cycle (the pace run
+  // checks it), so the resets after 120 to 120 + N_TILES - 1 update beats
   // find each tile's beat in flight in turn. A reset planned in a stream must
   // see the ingress take a beat on its first or second edge, or it has missed
   // its offset.
@@ -417,6 +434,15 @@ module dog_filter_tb;
     output_stalled = 0;
     stalled_data = '0;
     frames_seen = 0;
+    pace_phase = PACE_IDLE;
+    pace_frame = 0;
+    pace_beats = 0;
+    pace_early_beats = 0;
+    pace_update_cycle = 0;
+    pace_ready_since = 0;
+    pace_header_cycle = 0;
+    pace_beats_at_rise = 0;
+    pace_ready_last = 0;
     last_frame_end = 0;
     longest_frame = 0;
     tail_cycles = 0;
@@ -435,6 +461,8 @@ module dog_filter_tb;
     wait (!failed);
     $display("test %s: clock period %0.3f ns, reset %0d cycles, %0d planned mid-traffic resets, stalls %0s",
              test_name, period_ns, MIN_RESET_CYCLES, reset_at_beat.size(), random_stalls ? "on" : "off");
+    if (pace_check)
+      $display("update pace checked: no idle ingress cycle from the start of each update to its last measurement beat");
 
 `ifdef SCAN_PRELOAD
     scan_preload();
@@ -518,6 +546,54 @@ module dog_filter_tb;
       accepted_count = accepted_count + 1;
     end
 
+    // Check the update pace
+    // The sequencer forms the header as it enters UPDATE, so the update has
+    // begun once the frame's header appears. It is taken to start at the last
+    // rise of in_ready before the header, or at the header if in_ready is
+    // still low then, which gives in_ready one cycle to follow the state
+    // through its register. A rise of in_ready alone marks nothing, because
+    // in_ready also rises for a cycle in IDLE when a held frame-start beat is
+    // handled. Until the frame's last measurement beat is taken, every
+    // offered beat must be taken in its cycle.
+    if (pace_check && reset_acted && !in_reset) begin
+      if (in_ready && !pace_ready_last) begin
+        pace_ready_since = cycle;
+        pace_beats_at_rise = pace_beats;
+      end
+      pace_ready_last = in_ready;
+      if (pace_phase == PACE_ARMED && out_valid && out_position == 0) begin
+        pace_phase = PACE_UPDATE;
+        pace_header_cycle = cycle;
+        pace_update_cycle = in_ready ? pace_ready_since : cycle;
+        pace_early_beats = in_ready ? pace_beats_at_rise : pace_beats;
+      end
+      if (pace_phase == PACE_UPDATE && !in_valid)
+        fail($sformatf("the pace run offered no beat in the update of frame %0d, after %0d of %0d measurement beats",
+                       pace_frame, pace_beats, BEATS));
+      if (pace_phase == PACE_UPDATE && in_valid && !in_ready && cycle != pace_header_cycle)
+        fail($sformatf("idle ingress cycle in the update of frame %0d: in_valid high and in_ready low %0d cycles after the update began, after %0d of %0d measurement beats",
+                       pace_frame, cycle - pace_update_cycle, pace_beats, BEATS));
+      if (in_taken && in_data[127:126] == 2'b01) begin
+        if (pace_phase != PACE_IDLE)
+          fail($sformatf("frame %0d closed short in the pace run, after %0d of %0d measurement beats", pace_frame,
+                         pace_beats, BEATS));
+        pace_phase = PACE_ARMED;
+        pace_frame = pace_frame + 1;
+        pace_beats = 0;
+      end else if (in_taken && in_data[127:126] == 2'b00 && pace_phase != PACE_IDLE) begin
+        pace_beats = pace_beats + 1;
+        if (pace_beats == BEATS) begin
+          if (pace_phase != PACE_UPDATE)
+            fail($sformatf("frame %0d took all %0d measurement beats before its header appeared", pace_frame, BEATS));
+          else
+            $display("frame %0d update from cycle %0d (header at %0d): %0d measurement beats in %0d cycles, no idle ingress cycle; %0d taken before the prediction",
+                     pace_frame, pace_update_cycle, pace_header_cycle, BEATS - pace_early_beats,
+                     cycle - pace_update_cycle + 1, pace_early_beats);
+          pace_phase = PACE_IDLE;
+        end
+      end
+    end
+
     // Compare an output beat
     if (out_taken) begin
       last_progress = cycle;
@@ -567,6 +643,8 @@ module dog_filter_tb;
 
     // Restart the expected stream once the reset has taken the top
     if (reset_seen[1]) begin
+      pace_phase = PACE_IDLE;
+      pace_frame = 0;
       out_index = 0;
       out_position = 0;
       frame_start_cycle.delete();
