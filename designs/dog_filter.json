@@ -55,6 +55,7 @@
       "+test=converging +verilator+rand+reset+2 +verilator+seed+42",
       "+test=saturation +verilator+rand+reset+2 +verilator+seed+50",
       "+test=stalls +seed=2 +verilator+rand+reset+2 +verilator+seed+55",
+      "+test=stalls +case=converging +seed=1 +verilator+rand+reset+2 +verilator+seed+66",
       "+test=reset +frames=1 +verilator+rand+reset+2 +verilator+seed+59",
       "+test=workload +verilator+rand+reset+0",
       "+test=pace +verilator+rand+reset+2 +verilator+seed+63"
