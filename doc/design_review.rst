@@ -30,10 +30,10 @@ in which its fix is checked, and the table records no results.
      - serious
      - Velocity in 12 bits with 8 fraction bits, clamped in the update to V
        cells a frame on each axis. The plan first set V = 6 (1,672 slots,
-       about 7,550 cycles). With the clamp now at 2, the worst tile does at
-       most 1,224 read-modify-writes per bank (2,448 cycles), and the frame
-       takes about 6,650 cycles, or about 7,850 if every arriving fragment
-       costs the local cells a slot.
+       about 7,550 cycles). With the clamp now at 2, at most 1,224 source
+       cells reach one tile. A local cell waits a whole slot for any arriving
+       fragment, so the worst tile takes 1,824 slots (3,648 cycles), and the
+       frame takes about 7,825 cycles.
      - Converging motion run and sustained workload, each printing the frame
        time against 8,000
    * - 2

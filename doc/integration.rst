@@ -368,13 +368,13 @@ edge 1.
      - During and after reset
    * - ``in_ready``
      - Low after edge 2, and low until every tile has finished its clearing
-       sweep, at least 256 cycles after ``rst_n`` returns high. A beat that
-       transfers on edge 1 or 2 is lost.
+       sweep, at least 256 and at most 270 cycles after ``rst_n`` returns
+       high. A beat that transfers on edge 1 or 2 is lost.
    * - ``out_valid``
-     - Low after edge 3, and low until the first output frame after the
-       reset. A beat that transfers on edge 3 or before is delivered, and
-       the rest of the interrupted frame is lost.
-   * - ``in_data``, ``out_ready``
+     - Low after edge 2, and low until the first output frame after the
+       reset. A beat that transfers on edge 1 or 2 is delivered, and the
+       rest of the interrupted frame is lost.
+   * - ``in_valid``, ``in_data``, ``out_ready``
      - Ignored during reset.
 
 A reset clears everything held inside the block: the grid's state, beats

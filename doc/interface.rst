@@ -118,7 +118,7 @@ Streams
 
 A beat transfers on a rising edge of ``clk`` at which its valid and ready are
 both high. Once you raise ``in_valid``, you must hold it and ``in_data`` steady
-until the beat transfers. ``in_ready`` does not depend on ``in_valid`` and can
+until the beat transfers or a reset begins. ``in_ready`` does not depend on ``in_valid`` and can
 fall in any cycle. Likewise, once the filter raises ``out_valid``, it holds it
 and ``out_data`` steady until the beat transfers, except when a reset
 intervenes. You may hold ``out_ready`` low for any number of cycles.
@@ -199,9 +199,9 @@ Configuration beat
 ==================
 
 A configuration beat sets all five values at once. It takes effect at the next
-frame-start beat in the stream, also when it arrives during a frame. Until
-then it is held as pending, and a later configuration beat replaces it. All
-other bits except the kind are ignored.
+frame-start beat in the stream, also when it arrives during a frame. It
+stays pending, and in force for every later frame, until another
+configuration beat or a reset. All other bits except the kind are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -366,9 +366,9 @@ beat of a frame, or after reset, and before the next frame-start beat.
 
 The top's sequencer states below decide what an accepted beat does. A beat is
 handled when the sequencer reaches it in the stream, which can be a few cycles
-after it was accepted. ``in_ready`` follows the state through its register, so
-a beat accepted in the cycle in which the state changes waits in the ingress
-and is handled in order.
+after it was accepted. ``in_ready`` follows the state through its register,
+so up to two beats accepted after the beat that changes the state to PREDICT,
+FILL or DRAIN wait in the ingress and are handled in order.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +573,7 @@ Credits
      - Count after reset
      - Rule
    * - Measurement, per tile
-     - 8, held by the top
+     - 10, held by the top
      - The top issues a beat to a tile only with a credit. The tile returns
        the credit when that beat's posterior beat has left through ``post_``,
        so its half-lanes never stall.
@@ -752,8 +752,10 @@ Requests that meet
    * - An event when the error count is 65,535
      - The count stays at 65,535, and the status bit is set.
    * - ``out_ready`` held low
-     - Posterior beats wait in the top. The credits then stop the tiles and
-       ``in_ready`` falls. No beat is lost or reordered.
+     - Posterior beats wait in the top. The credits then stop the tiles, and
+       ``in_ready`` falls once at most 15 x N_TILES + 4 measurement beats
+       have been accepted after ``out_ready`` fell (94 at N_TILES = 6, 124
+       at N_TILES = 8). No beat is lost or reordered.
    * - A reset in mid-traffic
      - See section `Reset at the ports`_.
 
@@ -772,15 +774,15 @@ specification derives in its section Reset, 6 cycles.
      - Behavior
    * - ``in_ready``
      - Low after edge 2, and low until every tile has finished its clearing
-       sweep, at least 256 cycles after ``rst_n`` returns high. A beat can
-       still transfer on edge 1 or 2, but the ingress logic is reset on edge
-       3, so such a beat is lost. No beat transfers while the logic behind
-       the port is in reset.
+       sweep, at least 256 and at most 270 cycles after ``rst_n`` returns
+       high. A beat can still transfer on edge 1 or 2, but the ingress logic
+       is reset on edge 3, so such a beat is lost. No beat transfers while
+       the logic behind the port is in reset.
    * - ``out_valid``
-     - Low after edge 3, and low until the first output frame after the
-       reset. A beat that transfers on edge 3 or before is delivered, and the
+     - Low after edge 2, and low until the first output frame after the
+       reset. A beat that transfers on edge 1 or 2 is delivered, and the
        rest of the interrupted output frame is lost.
-   * - ``in_data``, ``out_ready``
+   * - ``in_valid``, ``in_data``, ``out_ready``
      - Ignored during reset.
 
 Everything held inside the filter is lost at a reset: the beats accepted but

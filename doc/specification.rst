@@ -92,17 +92,25 @@ Throughput and frame time
 
 The frame time runs from the acceptance of the frame-start beat to the
 acceptance of the frame's last output beat, with the ingress always valid and
-the output always ready. It must stay within 8,000 cycles. The top-level
-testbench prints the largest frame time of a run as ``FIGURE frame_cycles N``.
+the output always ready. For a frame-start beat that is accepted before the
+previous frame's last output beat transfers, as one that closes a frame early
+always is, the time runs from that transfer. It must stay within 8,000
+cycles. The top-level testbench prints the largest frame time of a run as
+``FIGURE frame_cycles N``.
 
-Under uniform motion the bank demand of a tile is conserved, because whatever
-leaves a sector arrives from its neighbors. Converging motion concentrates
-contributions in one tile. A source cell reaches targets at most V = 2 cells
-away on each axis, and a tile in either column has the grid's outer edge on one
-side. At most (32 + 2V)(32 + V) = 36 x 34 = 1,224 source cells can therefore
-reach one tile, and each adds at most once into each of its four banks. The
-worst tile does at most 1,224 read-modify-writes per bank, which take 2,448
-cycles of prediction.
+A local cell issues only when all of its banks are free in one read cycle, so
+each arriving fragment can cost the local cells a whole slot (two cycles),
+even when it uses a single bank (section `Bank unit`_). Under uniform motion
+the bank demand of a tile is conserved, because whatever leaves a sector
+arrives from its neighbors, but the arriving fragments still cost their slots.
+Converging motion concentrates contributions in one tile. A source cell
+reaches targets at most V = 2 cells away on each axis, and a tile in either
+column has the grid's outer edge on one side. At most (32 + 2V)(32 + V) =
+36 x 34 = 1,224 source cells can therefore reach one tile, 200 of them outside
+it, and each of those sends at most four fragments. The worst tile then takes
+its 1,024 local slots plus 4 x 200 = 800 fragment slots, 1,824 slots or 3,648
+cycles of prediction. It sends no fragments of its own in this case, so no
+transmit stall adds to it.
 
 .. list-table::
    :header-rows: 1
@@ -114,45 +122,43 @@ cycles of prediction.
    * - Prediction, 1,024 cells at two cycles
      - 2,048
      - 2,048
-   * - Bank contention from arriving fragments, motion of one or two cells a
-       frame
-     - 64 to 200
-     - 64 to 200
-   * - Prediction, worst converging motion (1,224 slots, contention
-       included)
-     - 2,448
-     - 2,448
-   * - Fragment drain, pipeline fill and end markers
-     - about 60
-     - about 60
+   * - Arriving fragments, up to one slot (two cycles) each, uniform motion
+       of up to two cells a frame (at most 375 fragments a tile)
+     - up to 750
+     - up to 750
+   * - Prediction, worst converging motion (1,824 slots, fragments included)
+     - 3,648
+     - 3,648
    * - Update, two cells a cycle
      - 4,096
      - 3,072
-   * - Update latency and output drain
-     - about 50
-     - about 50
-   * - Total, typical motion
-     - 6,320 to 6,450
-     - 5,290 to 5,430
+   * - Pipeline fill, end markers, update latency and output drain
+     - about 80
+     - about 80
+   * - Total, uniform motion of up to two cells a frame
+     - 6,225 to 6,975
+     - 5,200 to 5,950
    * - Total, worst converging motion
-     - about 6,650
-     - about 5,630
+     - about 7,825
+     - about 6,800
 
-The worst case above counts bank demand. A local cell issues only when all of
-its banks are free in one read cycle, so a fragment can cost the local cells a
-whole slot even when it uses a single bank. If every arriving fragment did so,
-the worst tile would take the 1,024 local slots plus one slot for each of at
-most 4 x 200 fragments from the 200 source cells outside it, 1,824 slots or
-3,648 cycles. The frame would then take about 7,850 cycles at N_TILES = 8 and
-about 6,830 at N_TILES = 6, still within the limit. The worst tile sends no
-fragments of its own in this case, so no transmit stall adds to it.
+In the top-level testbench's runs at N_TILES = 6 (the sign-off bench at commit
+efdcfc5) a frame took 5,199 to 5,244 cycles, and 5,934 where the motion
+converges on one tile (1,122 bank slots).
 
 The update phase runs at the ingress rate only while each tile has a
-measurement credit. A tile holds 8 credits and gets one beat every N_TILES
-cycles, so the credit loop (the top's distribution stages, the tile's port
-registers, the half-lane's fixed latency, the posterior output and the
-credit's return) must close within 64 cycles at N_TILES = 8 and 48 cycles at
-N_TILES = 6.
+measurement credit. A tile holds 10 credits and gets one beat every N_TILES
+cycles, so the credit loop must close within 10 x N_TILES cycles, 80 at
+N_TILES = 8 and 60 at N_TILES = 6. The loop runs from the cycle in which the
+sequencer issues a beat to a tile to the cycle in which that beat's credit
+reaches the tile's counter in the top. It passes the distribution's valid
+stages and its credit return stages (one stage per tile row each way), the
+tile's port register, measurement queue and issue register, a wait of one to
+four cycles for the half-lane's slot, the half-lane's fixed latency of 37
+cycles, the posterior queue and the ``meas_credit`` register. For a tile in
+row r it takes 46 + 2r to 49 + 2r cycles, at most 53 at N_TILES = 6 and 55 at
+N_TILES = 8. The tile's measurement and posterior queues hold 10 beats each,
+one for each credit, so neither can overflow.
 
 Velocity format and displacement clamp
 ======================================
@@ -545,12 +551,13 @@ asynchronous reset, because the kit's scan flops have none.
 
 The reset passes four registers: ``rst_q1`` and ``rst_q2`` in the top, one
 registered copy per tile (``tile_rst_q``, which drives the tile's ``rst_n``
-port), and the tile's own reset register. The ``in_ready`` register takes its
-reset from ``rst_q1``, one register ahead of the ingress logic, so no beat is
-accepted on an edge where the logic behind the port is in reset. The rest of
-the top takes its reset from ``rst_q2``. Number the rising edges from the first
-one at which ``rst_n`` is low as edge 1, and let ``rst_n`` stay low for L
-cycles.
+port), and the tile's own reset register. The ``in_ready`` and ``out_valid``
+registers take their reset from ``rst_q1``, one register ahead of the ingress
+and collection logic, so no beat is accepted on an edge where the logic behind
+the port is in reset, and no beat leaves on an edge that resets the collection.
+The rest of the top takes its reset from ``rst_q2``. Number the rising edges
+from the first one at which ``rst_n`` is low as edge 1, and let ``rst_n`` stay
+low for L cycles.
 
 .. list-table::
    :header-rows: 1
@@ -558,9 +565,9 @@ cycles.
 
    * - Registers
      - In reset on edges
-   * - ``in_ready``
+   * - ``in_ready`` and ``out_valid``
      - 2 to L + 1
-   * - Top logic, ``out_valid`` included
+   * - Top logic
      - 3 to L + 2
    * - Tile logic
      - 5 to L + 4
@@ -1319,8 +1326,8 @@ with each half-lane a full pipeline, mapped to 164,155 cells.
 
 Because of the tile's size, ``N_TILES`` is 6, the lower end of the accepted
 range. The grid then has 96 rows and 64 columns, the update takes 3,072
-beats and the workload's frames take up to 5,664 cycles (5,582 in the two
-frames that the bench runs). Synthesis settings do not bring the tile much
+beats and the workload's two frames take 5,199 and 5,244 cycles in the
+bench. Synthesis settings do not bring the tile much
 lower (at best 83,961 logic cells, run record Tile size under synthesis
 settings). Only a change to the update lanes would, and the architecture
 is not changed after RTL freeze.
@@ -1360,7 +1367,8 @@ stands, inside the top.
      - 25 full-mass sources on one entry, total conflict, predicted masses
        above one, all variances non-negative
    * - Stalls
-     - stalls on both streams
+     - random stalls on both streams, on the smoke frame and on the
+       converging motion's two frames
    * - Resets
      - resets in mid-traffic at every offset of the ingress stream, at the
        minimum length from a random start state, and a beat offered in the
@@ -1369,6 +1377,10 @@ stands, inside the top.
    * - Sustained workload
      - continuous frames at the full rate, printing the frame time and giving
        the activity for power
+   * - Update pace
+     - the workload's frames with the ingress always valid and the output
+       always ready, failing on any cycle from the start of an update to its
+       last measurement beat in which the ingress takes no beat
 
 Each run checks the header beat of each output frame. Assertions in the
 tile check the fragment latency classes and that no accumulator field wraps.
@@ -1393,6 +1405,9 @@ own scripts, run by ``make signoff``, cover the rest:
   after reset,
 * flat timing across both levels at SS and FF,
 * the H-tree tap arrivals, and insertion delay and skew,
+* the floorplan check on the routed top (tile grid, mirroring, spine,
+  channels, pin sides, chains, routing layers, and no cell and no M1 to M7
+  shape in the thermal keep-out),
 * utilization, the Vt mix (SLVT at most 35% of cells) and hold buffer area
   (under 10% of standard-cell area),
 * IR drop added across the levels.
@@ -1402,7 +1417,8 @@ checks, with mutants from the first landing whose testbench passes and
 coverage from RTL freeze on. It runs the tile flow through global placement,
 with a script that holds the placed design and the flow's settings to the
 floorplan and scan targets (utilization, keep-outs, pin sides, macro
-orientation, chains and routing layers), and the early sign-off run on each
-level. ``make signoff`` rebuilds all levels from a clean checkout to GDS and
+orientation, chains and routing layers), the same check on the top's
+floorplan database (built on tile views from the placed tile), and the early
+sign-off run on each level. ``make signoff`` rebuilds all levels from a clean checkout to GDS and
 runs the full sign-off with the scripts above. It takes hours and runs outside
 CI.
