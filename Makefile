@@ -10,7 +10,8 @@ TILE_CFG = signoff/dog_tile.toml
 TOP_CFG = signoff/dog_filter.toml
 RUNS = build/signoff_runs
 
-.PHONY: help cases model-check lock function early floorplan-check top-floorplan-check top-routed-check ci
+.PHONY: help cases model-check lock function early floorplan-check top-floorplan-check top-routed-check \
+	tile-routed-check ci
 
 help:
 	@echo "make cases            regenerate tests/cases from the reference model"
@@ -22,6 +23,7 @@ help:
 	@echo "make top-place        top flow through placement"
 	@echo "make top-floorplan-check top floorplan stage alone against the floorplan targets (CI)"
 	@echo "make top-routed-check floorplan, keep-out and scan targets on the routed top (in make signoff)"
+	@echo "make tile-routed-check floorplan and scan targets on the routed tile (in make signoff)"
 	@echo "make top-bumps        bump feed points of the top for sign-off"
 	@echo "make top-ir-estimate  drop estimate of the top grid on the placed top"
 	@echo "make early            early sign-off of both levels"
@@ -74,6 +76,10 @@ top-floorplan-check: top-floorplan
 top-routed-check: top-final
 	$(TOP_FLOORPLAN_CHECK) --stage route --odb $(TOP_RESULTS)/6_final.odb
 
+tile-routed-check: tile-final
+	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py --level tile --stage route \
+		--odb $(TILE_RESULTS)/6_final.odb --config flow/dog_tile/config.mk
+
 # Early sign-off: the tile on its placed database, the top on its netlist
 early: tile-place top-synth
 	$(SIGNOFF) run $(TILE_CFG) --early $(TILE_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out $(RUNS)/tile_early
@@ -108,7 +114,7 @@ signoff:
 	$(SIGNOFF) run $(TOP_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$scan || status=1; cat $(RUNS)/scan_checks.log; \
 	$(MAKE) handoff-top || status=1; \
-	$(MAKE) -k top-taps top-routed-check metrics handoff-check || status=1; \
+	$(MAKE) -k top-taps tile-routed-check top-routed-check metrics handoff-check || status=1; \
 	exit $$status
 
 # The release bars on both levels, on what make signoff built and recorded
