@@ -139,8 +139,11 @@ in which its fix is checked, and the table records no results.
      - serious
      - The tile's clock pin is over region E at mid-height, clear of the
        macros. The insertion budget is (top + tile) x 1.05 at most 575 ps,
-       tile skew is held to 70 ps, and the top's own registers are balanced
-       into the tiles' arrival window.
+       and the top's own registers are balanced into the tiles' arrival
+       window. The tile's skew has no budget of its own, so the design's
+       skew is the tile's skew plus the tap spread, and its margin is what
+       flat timing leaves under 100 ps (specification, section Clock
+       distribution).
      - Flat timing, reporting the earliest and latest flop arrival at SS with
        derates, and the tree script's tap report
    * - 10

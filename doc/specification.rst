@@ -917,8 +917,12 @@ derate. Insertion must stay within 595 ps at each flop, and the budget is (top
 tree + tile tree) x 1.05 at most 575 ps, for example a top tree of 270 ps and a
 tile tree of 275 ps, which gives 572 ps. The remaining 20 ps are kept for the
 difference between these estimates and the extracted tree. Skew must stay
-within 100 ps. Skew inside a tile is held to 70 ps, and with the 10 ps tap
-spread the tiles stay within 80 ps. The top's registers are balanced to the tap
+within 100 ps. With the top's registers inside the tiles' window, the skew
+across the design is the tile's own skew plus the tap spread. The tile's tree
+is not held to a skew budget of its own. It read 86.6 ps alone at SS on the
+release 1.0 build, so the design read 89.9 ps with its 3.3 ps tap spread, and
+a tap spread at its 10 ps limit would leave about 3 ps. The tile of the ten
+credits reads 78.2 ps. The top's registers are balanced to the tap
 arrival plus the routed tile's late mean flop arrival at SS, which the tile's
 view stage writes beside its timing views, plus a fixed adjustment for what
 that estimate leaves out (the tile's clock port read ideal, the taps read from

@@ -459,6 +459,28 @@ the stage does not give yet.
      - 0 (router); sign-off drc passes
      - 4,365 (79.3%)
      - Release 1.0 build from a fresh clone
+   * - Ten credits, first tile layout (outline sized from the netlist)
+     - 7d15dfe
+     - tile
+     - detailed route, stopped: the die grew to 207.792 x 211.680 um
+     - -26.8 (global route, after repair)
+     - -0.1
+     - -1.4 (flow, global route)
+     - 0
+     - --
+     - --
+     - Update pace at six tiles
+   * - Ten credits, tile on the frozen outline
+     - e310001
+     - tile
+     - final, views, whole sign-off (SIGNOFF FAIL, 27 passed: slack and record)
+     - -2.0 (sign-off, SS, 2 endpoints)
+     - -0.004
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 14,438
+     - Update pace at six tiles
 
 Other records: Hand-off views against flat timing (with the derated
 checks, the load counted once, the inputs without their driver and the

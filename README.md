@@ -21,23 +21,44 @@ from the final databases.
 
 ## Status
 
-The RTL is frozen at commit 624cf2a, with the outlines in the specification's
-section RTL freeze. CI runs the coverage check from there on.
+The RTL was frozen at commit 624cf2a, with the outlines in the specification's
+section RTL freeze, and CI runs the coverage check from there on. Commit
+7d15dfe changed it after the freeze: each tile now holds ten measurement
+credits, with ten-entry measurement and posterior queues, because with eight
+the update paused the ingress for 337 cycles a frame at six tiles (run record
+Update pace at six tiles). The outlines stay as frozen.
 
-Both levels are signed off. Release 1.0 is commit 86320bd: on a fresh clone
-of it, built from an empty `build/`, `signoff run --release` says SIGNOFF
-PASS for the tile (29 checks) and for the top (30 checks, the record
-included), with `signoff/pending` empty and no `tb/pending`. Flat timing
-passes at SS and FF, and every project script passes on the same build,
-the hand-off views' comparison with flat timing included (see Release 1.0).
+Main is not signed off. Release 1.0 (commit 86320bd, eight credits) was
+signed off at both levels: on a fresh clone, built from an empty `build/`,
+`signoff run --release` said SIGNOFF PASS for the tile (29 checks) and for
+the top (30 checks, the record included), flat timing passed at SS and FF,
+and every project script passed (see Release 1.0). Both levels are being laid
+out again with the new RTL. The tile of commit e310001 is routed on the
+frozen outline, and its whole sign-off run says SIGNOFF FAIL with 27 checks
+passed: setup at SS misses by 2.0 ps on 2 endpoints, and the record of
+release 1.0 no longer matches (both in `signoff/pending`). The top has not
+been laid out or signed off with the new RTL yet.
 
-The release build's databases are the tile of a2a2c0b (same timing, views
-and ECO) and the top of bd39381 (same MD5 sum of the final database), so
-the figures below name those builds as well. They come from the sign-off
-reports of the release runs, the top's whole run that wrote the record,
-and the project's scripts on the same build (run record Release 1.0 build
-from a fresh clone); the floorplan rows come from
-`scripts/check_floorplan.py` on the routed databases.
+| Tile of e310001 (ten credits) | Figure | Run |
+|---|---|---|
+| Setup at SS, TT, FF | -2.0, +92.0, +123.8 ps (`u_north_rx.read_select[1]` to `g_bank[3].u_bank_unit.slot_data[20]` at SS) | whole sign-off run of the tile |
+| Hold at SS, TT, FF | +25.4, +15.9, +8.1 ps | whole sign-off run of the tile |
+| Shift mode setup at SS | +9.09 ns | whole sign-off run of the tile |
+| Size | 88,901 logic cells (96,311 after synthesis), 13,693 registers | whole sign-off run of the tile |
+| Clock at SS | latency 258.9 ps, port skew 33.4 ps, slew 35.9 ps; the tile alone 243.6 to 321.7 ps late, skew 78.2 ps | sign-off run and `scripts/clock_report.tcl` |
+| IR drop, power | 0.58% (4.1 mV), 72.2 mW | whole sign-off run of the tile |
+| DRC, LVS, routing | 0 router violations, drc and LVS pass | whole sign-off run of the tile |
+| Utilization | 52.95% placed, 55.62% routed | `scripts/utilization.py` |
+| Hold buffers, SLVT | 4.53% of cell area (8,958 buffers), SLVT 1.13% of 104,654 cells | `scripts/hold_buffers.py`, `scripts/vt_mix.py` |
+| Floorplan and scan | all pass on the routed tile, four chains of 3,423 or 3,424 flops; scan shift passes on all four chains, 0 bits wrong (319 s) | `make tile-routed-check`, `scripts/scan_shift.py --level tile` |
+
+The table gives the release 1.0 build's figures, except where a row names
+another run. That build's databases are the tile of a2a2c0b and the top of
+bd39381. The figures come from the sign-off reports of the release runs, the
+top's whole run that wrote the record, and the project's scripts on the same
+build (run record Release 1.0 build from a fresh clone). The floorplan rows
+of that build come from `scripts/check_floorplan.py` run by hand on the
+routed databases, and `make signoff` now runs it on both routed levels.
 
 | Target (the specification's) | Measured | Run and commit |
 |---|---|---|
@@ -56,16 +77,16 @@ from a fresh clone); the floorplan rows come from
 | Tile utilization 53% | 51.96% placed, 54.55% routed (top 79.32% of its core with the tiles as macros) | `scripts/utilization.py`, release build |
 | Tile outline roughly square, fixed at RTL freeze | 206.064 x 209.520 um die, 43,174.5 um2 (goal 43,170 to 43,180) | tile sign-off (goals), release build |
 | Top outline, fixed at RTL freeze | 502.956 x 671.760 um die, 337,865.7 um2 (goal 337,860 to 337,870), two columns of three tiles, the east column mirrored | top sign-off (goals) and `scripts/check_floorplan.py`, top of bd39381 |
-| Top channels at most 12 um | widest 10.80 um; spine 80.04 um | `scripts/check_floorplan.py` on the routed top of bd39381 |
+| Top channels at most 12 um | widest 10.80 um, narrowest 5.36 um; spine 80.04 um; tiles in line by row and column | `make top-floorplan-check` in CI on the top's floorplan database, commit bbcf416 (also on the routed top of bd39381) |
 | Edges | `clk` with the ingress, reset and scan on the south edge, the output on the north edge, all M5 pins within the spine (0 ports off its ends); north and south link pins on M5, each over its partner; cross link pins on M4, tx and rx on adjacent tracks, 25 um clear of the edge ends | `scripts/check_floorplan.py` on the routed databases, tile of a2a2c0b, top of bd39381 |
-| Thermal keep-out, 30 x 30 um, between the second and third rows, 20 um west of centre, no cells and no M1 to M7 | x = 216.43 to 246.51 um, y = 430.92 to 461.16 um, 20.0 um west of centre; hard placement blockage and M1 to M7 obstructions; 0 cells inside | `scripts/check_floorplan.py` on the routed top of bd39381 |
+| Thermal keep-out, 30 x 30 um, between the second and third rows, 20 um west of centre, no cells and no M1 to M7 | x = 216.43 to 246.51 um, y = 430.92 to 461.16 um, 20.0 um west of centre; hard placement blockage and M1 to M7 obstructions; 0 cells inside | `scripts/check_floorplan.py` on the routed top of bd39381, and `make top-floorplan-check` in CI (commit bbcf416); the check for wire and via shapes on M1 to M7, which `make top-routed-check` runs on a routed top, has not run on a routed top yet |
 | Layers: tile M1 to M5; top M1 to M7, tree on M6 and M7; M8 and M9 power | tile: no net above M5; top: no net above M7 and no signal wire on M8 or M9; the tree's nets at 160 nm on M6 and M7 | sign-off routing checks and `make top-taps`, release build |
 | Static IR drop 3% (1% tile, 2% top) | tile 0.52% on VDD and 0.45% on VSS; top 1.24% on VDD and 1.58% on VSS, fed at the bumps with each tile at its run's 71.9 mW; added across the levels 1.76% on VDD and 1.73% on VSS (estimates, typical-only SRAM models) | sign-off ir checks and `scripts/ir_levels.py`, release build |
-| Frame within 8,000 cycles | 5,582 (workload, two frames) | top sign-off (bench, goals), release build |
+| Frame within 8,000 cycles | 5,244 largest (workload), 5,199 to 5,934 over the runs (5,934 where the motion converges on one tile); the update takes 3,072 beats in 3,072 cycles (pace run) | `signoff run` (bench) of the top in CI, commit bbcf416 (RTL of 7d15dfe) |
 | Size (tile planned at 90,000 cells) | tile 86,258 logic cells (93,319 in all) after synthesis; top 23,309 logic cells (25,339 in all, 28,000 planned) | sign-off size checks, release build |
-| Bench, bit exact against the model, under 40 s | 11 of 11 bench items pass in both levels' runs; 6.1 s of simulation for all eight runs (top run of 46011b7, same bench) | `signoff run` (bench), release build |
-| Mutants: 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (3 survivors, 2 shown to change no output) | `signoff run` (mutants), top, release build |
-| Coverage 90% of lines and branches | 100% of 1,254 lines and 482 branches | `signoff run` (coverage), top, release build |
+| Bench, bit exact against the model, under 40 s | 13 of 13 bench items pass; 5.0 s of simulation for all ten runs | `signoff run` (bench) of the top in CI, commit bbcf416 |
+| Mutants: 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (3 survivors, 2 shown to change no output) | `signoff run` (mutants) of the top in CI, commit bbcf416 |
+| Coverage 90% of lines and branches | 100% of 1,254 lines and 482 branches | `signoff run` (coverage) of the top in CI, commit bbcf416 |
 | Scan chains shift | tile: 4 chains of 3,315 or 3,316 flops pass, 0 bits wrong (296 s); top: all 26 chains pass, 0 bits wrong (1,193 s) | `scripts/scan_shift.py` (`make scan-check`), release build |
 | No control output unknown after reset | 69 control outputs known for 400 cycles after a 6-cycle reset | `scripts/four_state.py` (in CI), release build |
 | Global route overflow | 0 at both levels | flow logs, release build |
@@ -81,7 +102,7 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, sign-off lock, design, bench, mutants and coverage, the tile through placement with its floorplan and placement checks, the four-state simulation, and the early sign-off of both levels |
+| `make ci` | the test command: model self-checks, sign-off lock, design, bench, mutants and coverage, the tile through placement with its floorplan and placement checks, the four-state simulation, the early sign-off of both levels, and the top's floorplan stage with its floorplan check |
 | `make signoff` | both levels from a clean checkout to GDS and views, the sign-off command on each, and the project's own checks (hours); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make release` | the sign-off command with the release bars on both levels, after `make signoff` has built and recorded them |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -89,6 +110,7 @@ model` also needs the Debian package `rumur`.
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-eco-repair`, `tile-eco`, `tile-final`, `tile-views` | the tile flow by stage, with the ECO on the routed tile before the final report; a stage reruns when the content of its inputs, or its command, changes |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco-repair`, `top-eco`, `top-final`, `top-taps` | the top flow by stage, with the ECO on the routed top before the final stage, and the tap report on the routed, extracted top |
 | `make top-bumps`, `top-ir-estimate` | the bump feed points of the top's sign-off, and the drop estimate of the top grid on the placed top |
+| `make tile-routed-check`, `top-routed-check`, `top-floorplan-check` | the floorplan and scan check on each routed level (run by `make signoff`; the top's also fails on any cell, wire or via on M1 to M7 in the thermal keep-out), and on the top's floorplan database (in CI) |
 | `make scan-check`, `four-state-check`, `metrics` | scan shift through every chain, the four-state reset simulation, and utilization, hold-buffer, Vt, clock, IR and flat timing scripts |
 | `make gate-frame` | a smoke frame on the routed netlists of both levels for each of 23 seeds, each from random bits shifted into every scan chain and a reset of the minimum length, then one frame for each clock gate with a reset term, from a preload in which only that term opens the gate during reset (outside CI) |
 | `make pictures` | layout pictures of both routed levels, from the final databases, in build/pictures |
@@ -135,6 +157,29 @@ The top's whole run with `--record` (SIGNOFF PASS, 29 checks) wrote
 
 ## Open items
 
+- The new RTL (ten credits) is signed off at neither level. The tile of
+  e310001 misses setup at SS by 2.0 ps: its ECO repaired setup to +10.1 ps
+  on its own extraction against a 10 ps margin, and the three rounds of its
+  route that cleared two macro-edge reports moved the path by 12 ps. The
+  next step is an ECO with a wider setup margin on the routed tile, a whole
+  sign-off run with `--record`, and then the top from synthesis on that
+  tile's views, its sign-off, flat timing, the project's scripts (the routed
+  floorplan check included) and the hand-off views. Until then the main
+  table's figures are of release 1.0.
+- Skew inside the tile reads 86.6 ps at SS on the release 1.0 build and
+  78.2 ps on the tile of the ten credits (243.6 to 321.7 ps, commit
+  e310001), against the 70 ps that the specification's skew derivation
+  first assumed. The latest flops are bank 0's units, the cross
+  transmitter and lane 1's third quotient unit, the earliest lane 0's
+  quotient and reciprocal registers; the tree builder leaves these
+  branches apart, and the ECO moves only flops more than 35 ps ahead of
+  the mean. No limit holds the tile's own skew, and the specification
+  now derives the design's margin from the tile's skew and the tap spread:
+  89.9 ps flat on the release build, about 97 ps with the tap spread at its
+  10 ps limit (signoff/pending, `tile_clock_skew`).
+- CI took 35.5 min on commit bbcf416, above its 20-minute aim, run beside a
+  second CI run and the tile's flow. The top's floorplan stage and its
+  check add under a minute; the mutant check (11 min) is the longest step.
 - The top was placed, routed and signed off on the tile views that the tile
   flow writes, which lack the hand-off views' three corrections (derated
   checks, inputs without their driver, outputs timed with their wire).
