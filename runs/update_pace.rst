@@ -148,5 +148,6 @@ alone reads 78.2 ps of skew at SS (86.6 on the release build).
 
 Not run yet: the ECO that mends the tile's setup, the tile's run with
 ``--record``, and the top. The top was started on this tile's views to see
-its global route, and its sign-off, flat timing and hand-off views wait for
-the mended tile.
+its global route: setup +13.4 ps before repair, and +15.1 ps setup and
++14.6 ps hold after it (flow's estimate at SS). Its sign-off, flat timing and
+hand-off views wait for the mended tile.
