@@ -52,7 +52,7 @@ been laid out or signed off with the new RTL yet.
 | Hold buffers, SLVT | 4.53% of cell area (8,958 buffers), SLVT 1.13% of 104,654 cells | `scripts/hold_buffers.py`, `scripts/vt_mix.py` |
 | Floorplan and scan | all pass on the routed tile, four chains of 3,423 or 3,424 flops; scan shift passes on all four chains, 0 bits wrong (319 s) | `make tile-routed-check`, `scripts/scan_shift.py --level tile` |
 
-The table gives the release 1.0 build's figures, except where a row names
+The targets table below gives the release 1.0 build's figures, except where a row names
 another run. That build's databases are the tile of a2a2c0b and the top of
 bd39381. The figures come from the sign-off reports of the release runs, the
 top's whole run that wrote the record, and the project's scripts on the same
