@@ -99,7 +99,12 @@ tile-route: tile-grt
 # and hold are repaired on extracted parasitics. The ECO reads the routed
 # database before the flow's copy (5_3_fillcell.odb) and writes 5_route.odb,
 # so that it can run again without a new route.
-ECO_SETUP_MARGIN ?= 10
+# The ECO's route takes every signal wire off and routes the tile again, so
+# a path's slack moves between the ECO's own extraction and sign-off's: on
+# the tile of e310001 the worst setup endpoint read +10.1 ps in the ECO
+# against a 10 ps margin and -2.0 ps in sign-off at SS. The setup margin
+# covers twice that move.
+ECO_SETUP_MARGIN ?= 25
 ECO_HOLD_MARGIN ?= 12
 TILE_ECO = $(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
