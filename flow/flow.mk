@@ -102,12 +102,18 @@ tile-route: tile-grt
 # The ECO's route takes every signal wire off and routes the tile again, so
 # a path's slack moves between the ECO's own extraction and sign-off's: on
 # the tile of e310001 the worst setup endpoint read +10.1 ps in the ECO
-# against a 10 ps margin and -2.0 ps in sign-off at SS. The setup margin
-# covers twice that move.
-ECO_SETUP_MARGIN ?= 25
+# against a 10 ps margin and -2.0 ps in sign-off at SS. The tile's setup
+# margin covers twice that move. The top's ECO (flow/top.mk) keeps 10 ps.
+ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 12
-TILE_ECO = $(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
+TILE_ECO_SETUP_MARGIN ?= 25
+# The setup slack that a hold chain leaves at its pin, at 30 ps a buffer
+# (BUFx2 reads 21 to 25 ps at SS with one buffer as its load). Held at the
+# tile's setup margin of 25 ps, the chains on the tile of e310001 stopped
+# short and left hold at +2.6 ps against the 12 ps margin.
+TILE_ECO_HOLD_ROOM ?= 10
+TILE_ECO = $(TILE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_ROOM=$(TILE_ECO_HOLD_ROOM) run
 
 tile-eco-repair: tile-route
 	@$(STAGE) build/dog_tile/eco_repair.stamp --inputs $(TILE_ECO_REPAIR_INPUTS) \

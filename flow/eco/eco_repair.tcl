@@ -28,6 +28,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set results $::env(RESULTS_DIR)
 set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+set eco_hold_room $::env(ECO_HOLD_ROOM)
 # Own margins under the sign-off limits (port skew 45.45 ps at SS, clock
 # slew 60 ps at TT), read here at the slow corner, where both are larger.
 # The slow corner here reads about 5% more than sign-off's, with the
@@ -574,7 +575,7 @@ report_worst_slack -min
 # their extracted parasitics in the timer, so its buffers showed no gain
 # (831 buffers, worst hold unchanged at -45.1 ps, then all taken back).
 source [file join [file dirname [info script]] hold_chains.tcl]
-hold_chains::repair $eco_hold_margin $eco_setup_margin eco_hold
+hold_chains::repair $eco_hold_margin $eco_hold_room eco_hold
 puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -70,6 +70,7 @@ proc hold_chains::repair {hold_margin setup_margin prefix} {
     set moved_ends 0
     set count_buffers 0
     set buffered [dict create]
+    set partial {}
     foreach entry $ends {
         lassign $entry pin slack path_inputs
         set want [expr {min(int(ceil(($hold_margin - $slack) / $step_fast)), $chain_max)}]
@@ -92,6 +93,10 @@ proc hold_chains::repair {hold_margin setup_margin prefix} {
                 [get_property $pin slack_max]]
             continue
         }
+        if {$count < $want} {
+            lappend partial [format "%s (hold %.1f ps, setup %s ps, %d of %d buffers)" \
+                [get_full_name $pin] $slack [get_property $pin slack_max] $count $want]
+        }
 
         # Skip a pin that an earlier endpoint's chain already delays
         set target_name [get_full_name $target]
@@ -113,6 +118,10 @@ proc hold_chains::repair {hold_margin setup_margin prefix} {
     puts "hold chains: $count_buffers buffers at $count_ends endpoints, $moved_ends of them on an earlier pin"
     puts "hold chains: [llength $short] endpoints under the margin left without a buffer"
     foreach line $short {
+        puts "hold chains:   $line"
+    }
+    puts "hold chains: [llength $partial] endpoints with a shorter chain than their slack asks for"
+    foreach line $partial {
         puts "hold chains:   $line"
     }
     return $count_buffers
