@@ -124,7 +124,15 @@ release:
 	$(SIGNOFF) run $(TOP_CFG) --release -j $(SIGNOFF_CORES) --out $(RUNS)/top_release || status=1; \
 	exit $$status
 
-ci: model-check function floorplan-check four-state-check
-	$(MAKE) early TILE_VIEW_SOURCE=3_place
-	$(MAKE) top-floorplan-check TILE_VIEW_SOURCE=3_place
+# The RTL checks (the mutant check alone takes about 11 minutes) run beside
+# the flow's part, into a log that is printed once both have ended. Each
+# part stops at its first failure, and the target fails if either did.
+ci:
+	mkdir -p $(RUNS); \
+	( $(MAKE) model-check function four-state-check ) > $(RUNS)/ci_rtl.log 2>&1 & rtl=$$!; \
+	$(MAKE) floorplan-check && $(MAKE) early TILE_VIEW_SOURCE=3_place && \
+		$(MAKE) top-floorplan-check TILE_VIEW_SOURCE=3_place; flow=$$?; \
+	wait $$rtl; rtl=$$?; cat $(RUNS)/ci_rtl.log; \
+	echo "ci: RTL checks exit $$rtl, flow checks exit $$flow"; \
+	test $$rtl -eq 0 -a $$flow -eq 0
 	@echo "ci: done"
