@@ -481,6 +481,28 @@ the stage does not give yet.
      - 0 (router); sign-off drc passes
      - 14,438
      - Update pace at six tiles
+   * - Ten credits, tile ECO at a 25 ps setup margin (first repair: hold chains held to that margin, +2.6 ps hold, stopped)
+     - 4596f84
+     - tile
+     - ECO repair; its route stopped
+     - +25.2 (ECO's extraction)
+     - 0.0
+     - +2.6 (ECO's extraction)
+     - 0
+     - --
+     - --
+     - Update pace at six tiles
+   * - Ten credits, tile ECO at a 25 ps setup margin with 10 ps of setup room for the hold chains
+     - 14412d0
+     - tile
+     - ECO repair and route, final, views, whole sign-off with --record (only the two emptied pending rows failed)
+     - +10.3 (sign-off, SS)
+     - 0.0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 14,446
+     - Update pace at six tiles
 
 Other records: Hand-off views against flat timing (with the derated
 checks, the load counted once, the inputs without their driver and the

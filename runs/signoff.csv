@@ -12,16 +12,16 @@ dog_filter,setup_slack_ns,0.013776
 dog_filter,synth_cells,25339
 dog_filter,timed_endpoints,25916
 dog_filter,wire_length_um,409756
-dog_tile,bench_frame_cycles,5582
-dog_tile,cell_area_um2,13994.8
+dog_tile,bench_frame_cycles,5244
+dog_tile,cell_area_um2,14446.3
 dog_tile,core_area_um2,41397.9
 dog_tile,die_area_um2,43174.5
 dog_tile,excepted_endpoints,0
 dog_tile,exceptions,1
-dog_tile,hold_slack_ns,0.001841
+dog_tile,hold_slack_ns,0.003316
 dog_tile,period_ns,0.909
-dog_tile,power_mw,71.8903
-dog_tile,setup_slack_ns,0.003548
-dog_tile,synth_cells,93319
-dog_tile,timed_endpoints,55500
-dog_tile,wire_length_um,618404
+dog_tile,power_mw,72.2462
+dog_tile,setup_slack_ns,0.010313
+dog_tile,synth_cells,96311
+dog_tile,timed_endpoints,57228
+dog_tile,wire_length_um,628421

@@ -146,8 +146,73 @@ cell area 14,438 against 13,995 um2, timed endpoints and the bench's frame
 time). Hold reads +8.1 ps at FF (+1.8 on the release build), and the tile
 alone reads 78.2 ps of skew at SS (86.6 on the release build).
 
-Not run yet: the ECO that mends the tile's setup, the tile's run with
-``--record``, and the top. The top was started on this tile's views to see
-its global route: setup +13.4 ps before repair, and +15.1 ps setup and
-+14.6 ps hold after it (flow's estimate at SS). Its sign-off, flat timing and
-hand-off views wait for the mended tile.
+The top was started on this tile's views to see its global route: setup
++13.4 ps before repair, and +15.1 ps setup and +14.6 ps hold after it
+(flow's estimate at SS). It was not carried further, since the tile's views
+were to change.
+
+The tile's setup margin
+-----------------------
+
+The ECO's route takes every signal wire off and routes the whole tile again,
+so the ECO's 10 ps setup margin did not cover the move between its own
+extraction and sign-off's. Commit 4596f84 and 14412d0 give the tile's ECO a
+setup margin of 25 ps (``TILE_ECO_SETUP_MARGIN``; the top's ECO keeps
+10 ps). The routed database of e310001 was kept, and the ECO repair, its
+route, the final stage and the views were run again on it.
+
+The first ECO repair at 25 ps read setup +25.2 ps, but hold only +2.6 ps
+against its 12 ps margin: the hold chains were allowed only as many buffers
+as the setup slack left above the setup margin, at 30 ps a buffer, and the
+wider margin left some endpoints short. Its route was stopped. Commit
+14412d0 gives the chains a setup room of their own, 10 ps
+(``TILE_ECO_HOLD_ROOM``, the margin that they had before), and logs each
+endpoint whose chain is shorter than its slack asks for. A ``BUFx2`` reads 21
+to 25 ps at SS with one buffer as its load, so each buffer leaves 5 to 9 ps
+more setup slack than the chain's count assumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (tile of 14412d0)
+     - Setup (ps)
+     - Hold (ps)
+   * - Routed, extracted in the ECO stage
+     - -41.1
+     - -14.1
+   * - ECO: 2 port registers and 2 early registers moved, 16 nets split
+       behind 55 buffers, 163 cells resized and 21 setup buffers, 1,060 hold
+       buffers at 868 endpoints (none short of its chain)
+     - +25.2
+     - +11.7
+   * - Flow's final report, routed again
+     - +12.3
+     - --
+   * - Sign-off at SS, TT, FF
+     - +10.3, +86.1, +107.4
+     - +24.7, +16.9, +3.3
+
+The ECO route took 109 minutes at eight threads, the first 26 of them beside
+a CI run: three rounds, of which the last two took about 20 minutes each
+and again left the two uncounted spacing reports at the macro edge at
+x = 78.7 um. The worst setup slack fell by 12.9 ps from the ECO's
+extraction to the flow's final report and by 14.9 ps to sign-off at SS
+(12.1 ps on e310001).
+
+The tile's whole sign-off run with ``--record`` passed every check but two:
+``slack`` and ``record`` failed only because their rows in
+``signoff/pending`` had nothing left failing under them (``nothing fails
+under the pending row ...: remove the row``). The worst setup path at SS is
+``u_cross_rx.count[2]`` to ``g_bank[3].u_bank_unit.slot_data[0]``
+(+10.3 ps), the worst hold path at FF the input ``meas_data[37]`` to
+``meas_data_q[37]`` (+3.3 ps). The run wrote the tile's 13 figures to
+``runs/signoff.csv``. Other figures: 88,901 logic cells, power 72.25 mW, IR
+drop 0.58% on VDD and 0.50% on VSS, port skew 33.9 ps at SS, clock slew
+38.7 ps at TT, 0 router violations, drc and LVS pass.
+
+The project's scripts on this tile: the routed floorplan check passes (55.6%
+of the core, four chains of 3,423 or 3,424 flops); scan shift passes on all
+four chains, 0 bits wrong (346 s); hold buffers 9,021 (658.5 um2, 4.56% of
+14,446.3 um2); SLVT 1.18% of 104,748 cells; utilization 52.95% placed and
+55.65% routed; the tile alone at SS reads 243.9 to 322.6 ps late, skew
+78.7 ps.
