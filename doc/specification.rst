@@ -922,7 +922,8 @@ across the design is the tile's own skew plus the tap spread. The tile's tree
 is not held to a skew budget of its own. It read 86.6 ps alone at SS on the
 release 1.0 build, so the design read 89.9 ps with its 3.3 ps tap spread, and
 a tap spread at its 10 ps limit would leave about 3 ps. The tile of the ten
-credits reads 78.2 ps. The top's registers are balanced to the tap
+credits reads 78.7 ps alone at SS and the design 82.4 ps flat (build of
+commit 14412d0). The top's registers are balanced to the tap
 arrival plus the routed tile's late mean flop arrival at SS, which the tile's
 view stage writes beside its timing views, plus a fixed adjustment for what
 that estimate leaves out (the tile's clock port read ideal, the taps read from

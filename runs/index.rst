@@ -495,13 +495,24 @@ the stage does not give yet.
    * - Ten credits, tile ECO at a 25 ps setup margin with 10 ps of setup room for the hold chains
      - 14412d0
      - tile
-     - ECO repair and route, final, views, whole sign-off with --record (only the two emptied pending rows failed)
+     - ECO repair and route, final, views, whole sign-off with --record (only the two emptied pending rows failed), whole run again SIGNOFF PASS (29 checks)
      - +10.3 (sign-off, SS)
      - 0.0
      - +3.3 (sign-off, FF)
      - 0
      - 0 (router); sign-off drc passes
      - 14,446
+     - Update pace at six tiles
+   * - Ten credits, top on the tile of 14412d0
+     - 14412d0
+     - top
+     - synthesis to final, ECO, whole sign-off with --record (SIGNOFF FAIL, 28 passed: levels read the tile's first run)
+     - +32.3 (sign-off, SS)
+     - 0.0
+     - +11.1 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 4,384 (79.3%)
      - Update pace at six tiles
 
 Other records: Hand-off views against flat timing (with the derated

@@ -1,17 +1,17 @@
 name,figure,value
-dog_filter,bench_frame_cycles,5582
-dog_filter,cell_area_um2,4364.54
+dog_filter,bench_frame_cycles,5244
+dog_filter,cell_area_um2,4384.44
 dog_filter,core_area_um2,332810
 dog_filter,die_area_um2,337866
 dog_filter,excepted_endpoints,52
 dog_filter,exceptions,3
-dog_filter,hold_slack_ns,0.011364
+dog_filter,hold_slack_ns,0.011062
 dog_filter,period_ns,0.909
-dog_filter,power_mw,446.347
-dog_filter,setup_slack_ns,0.013776
-dog_filter,synth_cells,25339
+dog_filter,power_mw,448.568
+dog_filter,setup_slack_ns,0.032323
+dog_filter,synth_cells,25337
 dog_filter,timed_endpoints,25916
-dog_filter,wire_length_um,409756
+dog_filter,wire_length_um,409742
 dog_tile,bench_frame_cycles,5244
 dog_tile,cell_area_um2,14446.3
 dog_tile,core_area_um2,41397.9

@@ -216,3 +216,89 @@ four chains, 0 bits wrong (346 s); hold buffers 9,021 (658.5 um2, 4.56% of
 14,446.3 um2); SLVT 1.18% of 104,748 cells; utilization 52.95% placed and
 55.65% routed; the tile alone at SS reads 243.9 to 322.6 ps late, skew
 78.7 ps.
+
+The top on the tile of 14412d0
+------------------------------
+
+The top was laid out from synthesis on that tile's views, at four threads
+for the flow and eight for its detailed routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Setup (ps)
+     - Hold (ps)
+   * - Synthesis to global route, with repair
+     - 32 min
+     - +29.9
+     - +15.0
+   * - Detailed route
+     - 46 min
+     - --
+     - --
+   * - ECO repair on the routed, extracted top: 55 buffers on 41 nets for
+       slew and long wires, no setup repair needed, 65 hold buffers at 65
+       endpoints
+     - 2 min
+     - +51.4 before, +32.6 after
+     - +6.4 before, +12.1 after
+   * - ECO route (one round, 0 violations)
+     - 47 min
+     - --
+     - --
+   * - Final stage, flow's report
+     - 14 min
+     - +29.8
+     - --
+
+Global routing ended with no overflow at either level. The routed floorplan
+check (``make top-routed-check``) ran on a routed top for the first time and
+passed: six tiles in line, R0 in the west column and MY in the east, channels
+of 5.36 to 10.80 um, the spine 80.04 um, 0 cells, 0 special shapes and 0
+wire or via shapes of 33,792 routed nets on M1 to M7 in the keep-out, 0 ports
+off the spine's ends, 5,314 scan flops on the top's chains, and nothing
+routed above M7. The tap report on the routed, extracted top reads a tap
+spread of 3.33 ps at SS and 2.94 ps at FF (limit 10 ps), and the top's
+5,314 flops 496.9 to 535.9 ps late at its slow corner.
+
+The top's whole sign-off run with ``--record`` (at eleven cores, 69 minutes,
+19.5 GB) said ``SIGNOFF FAIL dog_filter (not signed off): 28 passed;
+failed: levels``. Its one failure reads the tile's report in the tile's own
+folder, which held the tile's first run (``fail dog_tile:
+build/signoff/dog_tile/report.json says FAIL``); the tile's second run had
+gone into a folder of its own. Every other check passed: setup +32.3 ps at
+SS (``in_valid`` to ``u_ingress.skid_data[104]``), +123.2 at TT and +165.8
+at FF; hold +38.3, +22.1 and +11.1 ps (``in_data[46]`` at FF); shift setup
++8.87 ns; outputs at least +215.4 ps setup at SS and +71.9 ps hold at FF;
+port registers within 9.6 ps of their mean at SS; IR drop 1.24% on VDD and
+1.56% on VSS; 448.6 mW; 23,307 logic cells; drc on 694 of 3,468 windows;
+LVS and routing pass. The run wrote the top's 13 figures to
+``runs/signoff.csv``.
+
+Beside it, ``scripts/scan_shift.py --level top`` passed all 26 chains, 0
+bits wrong (1,729 s), and the four-state check passed. Two further runs of
+the tile's sign-off beside the top's were stopped: one by hand beside the
+top's detailed route (memory at 44 of 47 GB), one by the kernel's
+out-of-memory killer beside the top's sign-off and the scan check's
+Verilator build.
+
+The tile's whole run again, with the two emptied rows gone, on the same
+database (at four cores beside the top's sign-off, 49 minutes, 12.4 GB),
+into a folder of its own, said ``SIGNOFF PASS dog_tile: 29 passed``, the
+lock compared and the record check passed (15 of 15).
+
+Flat timing of both levels (``scripts/flat_timing.tcl``, on the tile's
+first run and the top's run) passed at SS and FF: tile-to-tile paths setup
++341.6 ps and hold +173.2 ps at SS, +554.4 and +74.0 ps at FF; whole design
++9.5 and +32.1 ps at SS, +139.4 and +7.0 ps at FF. The clock report reads
+flat at SS an insertion of 563.0 ps and a skew of 82.4 ps (limits 595 and
+100 ps), and at FF 414.5 and 85.1 ps. IR drop across the levels is 1.83%
+on VDD and 1.79% on VSS (``scripts/ir_levels.py``, limit 3%). The top's
+hold buffers are 4.80% of its cell area (2,886 buffers), SLVT 1.72% of
+31,479 cells, and its utilization 79.32% routed.
+
+Not run on this build: the hand-off views and their check (``make
+handoff-top`` was running when this record was written), the release
+bars, and the gate-level frames.

@@ -12,7 +12,7 @@ the measurement stream, sequences the frame and collects the posterior grid.
 
 ![Routed top](runs/top_routed.png)
 
-The picture shows the routed top of commit bd39381 (503.0 x 671.8 um): six tiles in two columns of three, the east column mirrored, around the
+The picture shows the routed top of commit 14412d0 (503.0 x 671.8 um): six tiles in two columns of three, the east column mirrored, around the
 spine of standard cells with the thermal sensor's keep-out, and the clock
 H-tree on M6 and M7 from the south edge to one tap per tile, its arms in M7
 gaps beside the tap wires. The routed tile, with its eight SRAMs and the
@@ -28,70 +28,77 @@ credits, with ten-entry measurement and posterior queues, because with eight
 the update paused the ingress for 337 cycles a frame at six tiles (run record
 Update pace at six tiles). The outlines stay as frozen.
 
-Main is not signed off. Release 1.0 (commit 86320bd, eight credits) was
-signed off at both levels: on a fresh clone, built from an empty `build/`,
-`signoff run --release` said SIGNOFF PASS for the tile (29 checks) and for
-the top (30 checks, the record included), flat timing passed at SS and FF,
-and every project script passed (see Release 1.0). Both levels are being laid
-out again with the new RTL. The tile of commit e310001 is routed on the
-frozen outline, and its whole sign-off run says SIGNOFF FAIL with 27 checks
-passed: setup at SS misses by 2.0 ps on 2 endpoints, and the record of
-release 1.0 no longer matches (both in `signoff/pending`). The top has not
-been laid out or signed off with the new RTL yet.
+Release 1.0 (commit 86320bd, eight credits) was signed off at both levels:
+on a fresh clone, built from an empty `build/`, `signoff run --release` said
+SIGNOFF PASS for the tile (29 checks) and for the top (30 checks, the record
+included), flat timing passed at SS and FF, and every project script passed
+(see Release 1.0). Main (ten credits) is built again on the frozen outlines,
+the tile from commit e310001's routed database with the ECO of commit
+14412d0 and the top from synthesis on that tile's views. Main is not signed off yet. The tile's whole sign-off run
+with `--record` failed only on two pending rows that had nothing left
+failing under them; with the rows removed, its whole run again on the same
+database said SIGNOFF PASS with 29 checks passed, the record check included. The top's whole run with `--record` said SIGNOFF FAIL
+with 28 checks passed: its only failure, `levels`, read the tile's first
+run in the tile's default folder. A tile run in that folder and a top run
+after it are the next step (signoff/pending, `dog_filter:levels`). The
+release bars (`make release`) and the hand-off views of this build are not
+run yet.
 
-| Tile of e310001 (ten credits) | Figure | Run |
+| Tile of 14412d0 (ten credits) | Figure | Run |
 |---|---|---|
-| Setup at SS, TT, FF | -2.0, +92.0, +123.8 ps (`u_north_rx.read_select[1]` to `g_bank[3].u_bank_unit.slot_data[20]` at SS) | whole sign-off run of the tile |
-| Hold at SS, TT, FF | +25.4, +15.9, +8.1 ps | whole sign-off run of the tile |
-| Shift mode setup at SS | +9.09 ns | whole sign-off run of the tile |
+| Sign-off | SIGNOFF PASS, 29 checks passed, the record included (second whole run; the first, with `--record`, failed only on two pending rows that nothing failed under any more) | whole sign-off runs of the tile |
+| Setup at SS, TT, FF | +10.3, +86.1, +107.4 ps (`u_cross_rx.count[2]` to `g_bank[3].u_bank_unit.slot_data[0]` at SS) | whole sign-off run of the tile |
+| Hold at SS, TT, FF | +24.7, +16.9, +3.3 ps (the input `meas_data[37]` to `meas_data_q[37]` at FF) | whole sign-off run of the tile |
+| Shift mode setup at SS | +9.10 ns | whole sign-off run of the tile |
 | Size | 88,901 logic cells (96,311 after synthesis), 13,693 registers | whole sign-off run of the tile |
-| Clock at SS | latency 258.9 ps, port skew 33.4 ps, slew 35.9 ps; the tile alone 243.6 to 321.7 ps late, skew 78.2 ps | sign-off run and `scripts/clock_report.tcl` |
-| IR drop, power | 0.58% (4.1 mV), 72.2 mW | whole sign-off run of the tile |
+| Clock at SS | port skew 33.9 ps (mean register clock 259.2 ps), slew 38.7 ps at TT; the tile alone 243.9 to 322.6 ps late, skew 78.7 ps | sign-off run and `scripts/clock_report.tcl` |
+| IR drop, power | 0.58% on VDD (4.1 mV), 0.50% on VSS; 72.25 mW | whole sign-off run of the tile |
 | DRC, LVS, routing | 0 router violations, drc and LVS pass | whole sign-off run of the tile |
-| Utilization | 52.95% placed, 55.62% routed | `scripts/utilization.py` |
-| Hold buffers, SLVT | 4.53% of cell area (8,958 buffers), SLVT 1.13% of 104,654 cells | `scripts/hold_buffers.py`, `scripts/vt_mix.py` |
-| Floorplan and scan | all pass on the routed tile, four chains of 3,423 or 3,424 flops; scan shift passes on all four chains, 0 bits wrong (319 s) | `make tile-routed-check`, `scripts/scan_shift.py --level tile` |
+| Utilization | 52.95% placed, 55.65% routed | `scripts/utilization.py` |
+| Hold buffers, SLVT | 4.56% of cell area (9,021 buffers, 658.5 um2), SLVT 1.18% of 104,748 cells | `scripts/hold_buffers.py`, `scripts/vt_mix.py` |
+| Floorplan and scan | all pass on the routed tile, four chains of 3,423 or 3,424 flops; scan shift passes on all four chains, 0 bits wrong (346 s) | `make tile-routed-check`, `scripts/scan_shift.py --level tile` |
 
-The targets table below gives the release 1.0 build's figures, except where a row names
-another run. That build's databases are the tile of a2a2c0b and the top of
-bd39381. The figures come from the sign-off reports of the release runs, the
-top's whole run that wrote the record, and the project's scripts on the same
-build (run record Release 1.0 build from a fresh clone). The floorplan rows
-of that build come from `scripts/check_floorplan.py` run by hand on the
-routed databases, and `make signoff` now runs it on both routed levels.
+The targets table below gives the figures of main's build, except where a
+row names another run: the tile of 14412d0 (its stages to detailed routing
+ran at e310001, whose inputs to those stages 14412d0 keeps) and the top from
+synthesis on that tile's views, built by the Makefile's stages. Later
+commits change the CI target and documents only. The figures come from the
+sign-off reports of the whole runs of both levels and the project's scripts
+on the same build (run record Update pace at six tiles). Release 1.0's
+figures are in its run record (Release 1.0 build from a fresh clone).
 
 | Target (the specification's) | Measured | Run and commit |
 |---|---|---|
-| Sign-off of each level | tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks; both under the release bars | `signoff run --release` on both levels, commit 86320bd (release build) |
-| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, one domain, uncertainty 27 ps setup and 8 ps hold | sign-off setup: tile +3.5 ps at SS, +74.5 at TT, +102.5 at FF; top +13.8 ps at SS, +112.6 at TT, +164.8 at FF | sign-off runs of the release build (tile of a2a2c0b, top of bd39381) |
-| Modes `func` and `shift` (10 ns), full scan | both modes timed at SS, TT and FF; shift setup +9.09 ns (tile) and +8.80 ns (top); every flop a scan flop on a chain, 13,261 in a tile and 5,314 in the top | sign-off runs and `scripts/check_floorplan.py` on the routed databases, release build |
-| Hold at SS and FF | sign-off hold: tile +31.7 ps at SS, +14.8 at TT, +1.8 at FF; top +36.6 ps at SS, +22.4 at TT, +11.4 at FF | sign-off runs, release build |
-| Ingress 450 ps (`in_*`, and `rst_n` and scan ports with it) | input setup +13.8 ps at SS (`in_valid`), hold +11.4 ps at FF (`in_data[87]`); `in_ready` setup +234.3 ps; port registers within 11.0 ps of their mean clock at SS | top sign-off, release build |
-| Output 360 ps (`out_*`) | every output at least +234.3 ps setup at SS, `out_data` hold +73.2 ps at FF; `out_ready` within the top's worst, +13.8 and +11.4 ps | top sign-off, release build |
-| Tile budgets, 545 ps on every port, -25 ps hold on link inputs | input setup +3.5 ps at SS (`meas_valid` to `meas_data_q[12]`), output setup +22.7 ps; port registers within 37.3 ps of their mean | tile sign-off, release build |
-| Flat timing of both levels at SS and FF | tile-to-tile paths: setup +345.8 ps and hold +179.7 ps at SS, +552.1 and +74.8 ps at FF; whole design: +3.9 and +31.7 ps at SS, +129.0 and +1.8 ps at FF; met | `scripts/flat_timing.tcl` on both sign-off runs, release build |
-| Insertion at most 595 ps, skew 100 ps (measured at SS) | flat at SS: insertion 572.3 ps, skew 89.9 ps, met; the tile alone 337.8 ps and 86.6 ps; flat at FF, figures only: 425.6 ps and 111.2 ps | `scripts/clock_report.tcl`, release build (FF with the script of 85e0611) |
-| Tap arrivals within 10 ps | on the routed, extracted top: 3.30 ps at SS (229.4 to 232.7 ps), 2.91 ps at FF (181.4 to 184.4 ps), met; every tree net on M6 and M7 at 160 nm | `scripts/tap_report.tcl` (`make top-taps`), release build; run record Top tap spread and the M7 supply stubs |
-| Hold buffers under 10% of cell area | tile 4.38% (8,402 buffers, 612.7 um2); top 4.44% (2,661 buffers, 194.0 um2) | `scripts/hold_buffers.py`, release build |
-| SLVT at most 35% of cells | tile 1.21% of 101,546 cells, top 1.60% of 31,176 | `scripts/vt_mix.py`, release build |
-| Tile utilization 53% | 51.96% placed, 54.55% routed (top 79.32% of its core with the tiles as macros) | `scripts/utilization.py`, release build |
-| Tile outline roughly square, fixed at RTL freeze | 206.064 x 209.520 um die, 43,174.5 um2 (goal 43,170 to 43,180) | tile sign-off (goals), release build |
-| Top outline, fixed at RTL freeze | 502.956 x 671.760 um die, 337,865.7 um2 (goal 337,860 to 337,870), two columns of three tiles, the east column mirrored | top sign-off (goals) and `scripts/check_floorplan.py`, top of bd39381 |
-| Top channels at most 12 um | widest 10.80 um, narrowest 5.36 um; spine 80.04 um; tiles in line by row and column | `make top-floorplan-check` in CI on the top's floorplan database, commit bbcf416 (also on the routed top of bd39381) |
-| Edges | `clk` with the ingress, reset and scan on the south edge, the output on the north edge, all M5 pins within the spine (0 ports off its ends); north and south link pins on M5, each over its partner; cross link pins on M4, tx and rx on adjacent tracks, 25 um clear of the edge ends | `scripts/check_floorplan.py` on the routed databases, tile of a2a2c0b, top of bd39381 |
-| Thermal keep-out, 30 x 30 um, between the second and third rows, 20 um west of centre, no cells and no M1 to M7 | x = 216.43 to 246.51 um, y = 430.92 to 461.16 um, 20.0 um west of centre; hard placement blockage and M1 to M7 obstructions; 0 cells inside | `scripts/check_floorplan.py` on the routed top of bd39381, and `make top-floorplan-check` in CI (commit bbcf416); the check for wire and via shapes on M1 to M7, which `make top-routed-check` runs on a routed top, has not run on a routed top yet |
-| Layers: tile M1 to M5; top M1 to M7, tree on M6 and M7; M8 and M9 power | tile: no net above M5; top: no net above M7 and no signal wire on M8 or M9; the tree's nets at 160 nm on M6 and M7 | sign-off routing checks and `make top-taps`, release build |
-| Static IR drop 3% (1% tile, 2% top) | tile 0.52% on VDD and 0.45% on VSS; top 1.24% on VDD and 1.58% on VSS, fed at the bumps with each tile at its run's 71.9 mW; added across the levels 1.76% on VDD and 1.73% on VSS (estimates, typical-only SRAM models) | sign-off ir checks and `scripts/ir_levels.py`, release build |
-| Frame within 8,000 cycles | 5,244 largest (workload), 5,199 to 5,934 over the runs (5,934 where the motion converges on one tile); the update takes 3,072 beats in 3,072 cycles (pace run) | `signoff run` (bench) of the top in CI, commit bbcf416 (RTL of 7d15dfe) |
-| Size (tile planned at 90,000 cells) | tile 86,258 logic cells (93,319 in all) after synthesis; top 23,309 logic cells (25,339 in all, 28,000 planned) | sign-off size checks, release build |
+| Sign-off of each level | tile SIGNOFF PASS, 29 checks; top SIGNOFF FAIL with 28 checks passed, failing only `levels`, which read the tile's first whole run (SIGNOFF FAIL on its two emptied pending rows, see above; signoff/pending, `dog_filter:levels`); the release bars (`make release`) not run on this build | whole sign-off runs of both levels, build of 14412d0 |
+| Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, one domain, uncertainty 27 ps setup and 8 ps hold | sign-off setup: tile +10.3 ps at SS, +86.1 at TT, +107.4 at FF; top +32.3 ps at SS, +123.2 at TT, +165.8 at FF | sign-off runs, build of 14412d0 |
+| Modes `func` and `shift` (10 ns), full scan | both modes timed at SS, TT and FF; shift setup +9.10 ns (tile) and +8.87 ns (top); every flop a scan flop on a chain, 13,693 in a tile and 5,314 in the top | sign-off runs, `make tile-routed-check` and `make top-routed-check`, build of 14412d0 |
+| Hold at SS and FF | sign-off hold: tile +24.7 ps at SS, +16.9 at TT, +3.3 at FF; top +38.3 ps at SS, +22.1 at TT, +11.1 at FF | sign-off runs, build of 14412d0 |
+| Ingress 450 ps (`in_*`, and `rst_n` and scan ports with it) | setup +32.3 ps at SS (`in_valid` to `u_ingress.skid_data[104]`), hold +11.1 ps at FF (`in_data[46]`); `in_ready` setup +215.4 ps; port registers within 9.6 ps of their mean clock at SS | top sign-off, build of 14412d0 |
+| Output 360 ps (`out_*`) | every output at least +215.4 ps setup at SS, `out_data` hold +71.9 ps at FF; `out_ready` within the top's worst, +32.3 and +11.1 ps | top sign-off, build of 14412d0 |
+| Tile budgets, 545 ps on every port, -25 ps hold on link inputs | setup at least +10.3 ps at SS on every path, the inputs' included; output setup +92.2 ps (`meas_credit` to `post_valid`); hold at FF +3.3 ps (input `meas_data[37]`); port registers within 33.9 ps of their mean | tile sign-off, build of 14412d0 |
+| Flat timing of both levels at SS and FF | tile-to-tile paths: setup +341.6 ps and hold +173.2 ps at SS, +554.4 and +74.0 ps at FF; whole design: +9.5 and +32.1 ps at SS, +139.4 and +7.0 ps at FF; met | `scripts/flat_timing.tcl` on both sign-off runs, build of 14412d0 |
+| Insertion at most 595 ps, skew 100 ps (measured at SS) | flat at SS: insertion 563.0 ps, skew 82.4 ps, met; the tile alone 322.6 ps and 78.7 ps; flat at FF, figures only: 414.5 ps and 85.1 ps | `scripts/clock_report.tcl`, build of 14412d0 |
+| Tap arrivals within 10 ps | on the routed, extracted top: 3.33 ps at SS, 2.94 ps at FF, met; the tree's nets at 160 nm on M6 and M7 | `scripts/tap_report.tcl` (`make top-taps`), build of 14412d0 |
+| Hold buffers under 10% of cell area | tile 4.56% (9,021 buffers, 658.5 um2); top 4.80% (2,886 buffers, 210.4 um2 of 4,384.4 um2) | `scripts/hold_buffers.py`, build of 14412d0 |
+| SLVT at most 35% of cells | tile 1.18% of 104,748 cells, top 1.72% of 31,479 | `scripts/vt_mix.py`, build of 14412d0 |
+| Tile utilization 53% | 52.95% placed, 55.65% routed (top 79.32% of its core with the tiles as macros) | `scripts/utilization.py`, build of 14412d0 |
+| Tile outline roughly square, fixed at RTL freeze | 206.064 x 209.520 um die, 43,174.5 um2 (goal 43,170 to 43,180) | tile sign-off (goals), build of 14412d0 |
+| Top outline, fixed at RTL freeze | 502.956 x 671.760 um die, 337,865.7 um2 (goal 337,860 to 337,870), two columns of three tiles, the east column mirrored | top sign-off (goals) and `make top-routed-check`, build of 14412d0 |
+| Top channels at most 12 um | widest 10.80 um, narrowest 5.36 um; spine 80.04 um; tiles in line by row and column | `make top-routed-check` on the routed top, build of 14412d0; `make top-floorplan-check` in CI on the top's floorplan database |
+| Edges | `clk` with the ingress, reset and scan on the south edge, the output on the north edge, all M5 pins within the spine (0 ports off its ends); north and south link pins on M5, each over its partner; cross link pins on M4, tx and rx on adjacent tracks, 25 um clear of the edge ends | `make tile-routed-check` and `make top-routed-check`, build of 14412d0 |
+| Thermal keep-out, 30 x 30 um, between the second and third rows, 20 um west of centre, no cells and no M1 to M7 | hard placement blockage over (216.5, 431.0) to (246.5, 461.0) um and M1 to M7 obstructions; 0 cells, 0 special wire or via shapes, and 0 wire or via shapes of the 33,792 routed nets on M1 to M7 inside | `make top-routed-check` on the routed top, build of 14412d0 (its first run on a routed top); `make top-floorplan-check` in CI |
+| Layers: tile M1 to M5; top M1 to M7, tree on M6 and M7; M8 and M9 power | tile: no net above M5; top: no net above M7 and no supply above M9; the tree's nets at 160 nm on M6 and M7 | sign-off routing checks, `make tile-routed-check`, `make top-routed-check` and `make top-taps`, build of 14412d0 |
+| Static IR drop 3% (1% tile, 2% top) | tile 0.58% on VDD and 0.50% on VSS; top 1.24% on VDD and 1.56% on VSS, fed at the bumps with each tile at its run's 72.25 mW; added across the levels 1.83% on VDD and 1.79% on VSS (estimates, typical-only SRAM models) | sign-off ir checks and `scripts/ir_levels.py`, build of 14412d0 |
+| Frame within 8,000 cycles | 5,244 largest (workload), 5,199 to 5,934 over the runs (5,934 where the motion converges on one tile); the update takes 3,072 beats in 3,072 cycles (pace run) | `signoff run` (bench) of the top in CI, commit bbcf416 (RTL of 7d15dfe, unchanged since) |
+| Size (tile planned at 90,000 cells) | tile 88,901 logic cells (96,311 in all) after synthesis; top top 23,307 logic cells (25,337 in all, 28,000 planned) | sign-off size checks, build of 14412d0 |
 | Bench, bit exact against the model, under 40 s | 13 of 13 bench items pass; 5.0 s of simulation for all ten runs | `signoff run` (bench) of the top in CI, commit bbcf416 |
 | Mutants: 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (3 survivors, 2 shown to change no output) | `signoff run` (mutants) of the top in CI, commit bbcf416 |
 | Coverage 90% of lines and branches | 100% of 1,254 lines and 482 branches | `signoff run` (coverage) of the top in CI, commit bbcf416 |
-| Scan chains shift | tile: 4 chains of 3,315 or 3,316 flops pass, 0 bits wrong (296 s); top: all 26 chains pass, 0 bits wrong (1,193 s) | `scripts/scan_shift.py` (`make scan-check`), release build |
-| No control output unknown after reset | 69 control outputs known for 400 cycles after a 6-cycle reset | `scripts/four_state.py` (in CI), release build |
-| Global route overflow | 0 at both levels | flow logs, release build |
-| DRC, LVS, antennas | tile and top: 0 router violations, sign-off routing, drc and LVS pass (top drc on 694 of 3,468 windows, 70 min inside the whole run); ASAP7 has no antenna rules | sign-off runs, release build |
-| Hand-off views against flat timing (within the flat margin) | SS: tile views within 12.6 ps of setup and 14.3 ps of hold (margins 220.8 and 84.8), top view within 4.4 and 22.4 ps (6.3 and 45.8); FF: 7.9 and 8.4 ps (461.2 and 23.3), 2.4 and 12.5 ps (129.0 and 39.7); met | `make handoff-check`, commit 86320bd (release build) |
+| Scan chains shift | tile: 4 chains of 3,423 or 3,424 flops pass, 0 bits wrong (346 s); top: all 26 chains pass, 0 bits wrong (1,729 s) | `scripts/scan_shift.py`, build of 14412d0 |
+| No control output unknown after reset | 69 control outputs known for 400 cycles after a 6-cycle reset | `scripts/four_state.py`, in CI on commit eff137a and on the build of 14412d0 |
+| Global route overflow | 0 at both levels | flow logs, build of 14412d0 |
+| DRC, LVS, antennas | tile and top: 0 router violations, sign-off routing, drc and LVS pass (top drc on 694 of 3,468 windows, 69 min inside the whole run; tile drc on 89 of 441); ASAP7 has no antenna rules | sign-off runs, build of 14412d0 |
+| Hand-off views against flat timing (within the flat margin) | not run on this build; on the release build, SS: tile views within 12.6 ps of setup and 14.3 ps of hold (margins 220.8 and 84.8), top view within 4.4 and 22.4 ps (6.3 and 45.8); FF: 7.9 and 8.4 ps (461.2 and 23.3), 2.4 and 12.5 ps (129.0 and 39.7); met | `make handoff-check`, commit 86320bd (release build) |
 
 ## Using the repository
 
@@ -157,62 +164,54 @@ The top's whole run with `--record` (SIGNOFF PASS, 29 checks) wrote
 
 ## Open items
 
-- The new RTL (ten credits) is signed off at neither level. The tile of
-  e310001 misses setup at SS by 2.0 ps: its ECO repaired setup to +10.1 ps
-  on its own extraction against a 10 ps margin, and the three rounds of its
-  route that cleared two macro-edge reports moved the path by 12 ps. The
-  next step is an ECO with a wider setup margin on the routed tile, a whole
-  sign-off run with `--record`, and then the top from synthesis on that
-  tile's views, its sign-off, flat timing, the project's scripts (the routed
-  floorplan check included) and the hand-off views. Until then the main
-  table's figures are of release 1.0.
-- Skew inside the tile reads 86.6 ps at SS on the release 1.0 build and
-  78.2 ps on the tile of the ten credits (243.6 to 321.7 ps, commit
-  e310001), against the 70 ps that the specification's skew derivation
-  first assumed. The latest flops are bank 0's units, the cross
-  transmitter and lane 1's third quotient unit, the earliest lane 0's
-  quotient and reciprocal registers; the tree builder leaves these
-  branches apart, and the ECO moves only flops more than 35 ps ahead of
-  the mean. No limit holds the tile's own skew, and the specification
-  now derives the design's margin from the tile's skew and the tap spread:
-  89.9 ps flat on the release build, about 97 ps with the tap spread at its
-  10 ps limit (signoff/pending, `tile_clock_skew`).
-- CI took 35.5 min on commit bbcf416, above its 20-minute aim, run beside a
-  second CI run and the tile's flow. The top's floorplan stage and its
-  check add under a minute; the mutant check (11 min) is the longest step.
+- Main is not signed off at the top: the top's whole run on the build of
+  14412d0 passed 28 checks and failed `levels`, which read the tile's
+  first whole run (SIGNOFF FAIL on its two emptied pending rows). Next: the
+  tile's whole run in its own folder (`build/signoff/dog_tile`), then the
+  top's whole run, `make release`, and the hand-off views with `make
+  handoff` and `make handoff-check` on this build.
+- Skew inside the tile reads 78.7 ps at SS on the tile of 14412d0 (243.9
+  to 322.6 ps; 78.2 ps on e310001, 86.6 ps on the release 1.0 build),
+  against the 70 ps that the specification's skew derivation first
+  assumed. The latest flops are bank 0's and bank 2's units, lane 1's third
+  quotient unit, the cross transmitter's queue and the prediction unit, the
+  earliest lane 0's registers and its quotient units; the tree builder
+  leaves these branches apart, and the ECO moves only flops more than 35 ps
+  ahead of the mean. No limit holds the tile's own skew, and the
+  specification derives the design's margin from the tile's skew and the
+  tap spread: 82.4 ps flat at SS on the build of 14412d0 (89.9 ps on the release build), within the 100 ps limit (signoff/pending, `tile_clock_skew`).
+- CI took 26.3 min on commit eff137a, above its 20-minute aim, run beside
+  the tile's ECO route (35.5 min on bbcf416, also under load). The RTL
+  checks (the mutant check alone takes 11.7 min) now run beside the tile's
+  synthesis and placement and the top's early stages, which are the longer
+  part.
+- The tile ECO's route runs two more rounds (about 20 minutes each on the
+  tile of 14412d0) for two spacing reports at the SRAM edge at
+  x = 78.7 um, which no round clears and which the ECO then counts as no
+  violation, since none of the named nets has a wire there.
 - The top was placed, routed and signed off on the tile views that the tile
   flow writes, which lack the hand-off views' three corrections (derated
   checks, inputs without their driver, outputs timed with their wire).
   Against flat timing they read up to 34.7 ps more setup slack and 35.8 ps
   more hold slack at SS at the tiles' ports, and 20.9 and 22.0 ps at FF, all
-  inside the flat margins. Flat timing, which passes, is the figure to use
-  (run record Hand-off views against flat timing).
+  inside the flat margins (release build). Flat timing, which passes, is
+  the figure to use (run record Hand-off views against flat timing).
 - Each output of a hand-off view has one clock-to-output table, from the
   late path, so hold at the outputs reads up to 22.4 ps optimistic at SS
   (top view, `out_valid`), within its flat margin of 45.8 ps.
-- Flat skew at FF is 111.2 ps: the top's flops arrive 314.4 to 348.2 ps
-  and the tiles' 340.5 to 425.6 ps. The specification measures skew at SS
-  (89.9 ps, limit 100 ps); hold at FF passes in sign-off (+1.8 ps in the
-  tile, +11.4 ps at the top) and flat (+1.8 ps). From SS to FF the top's
-  flops speed up by a factor of 0.66 to 0.68 and the tiles' latest flops by
-  0.74. A likely cause, not checked further: the top's flops are balanced
-  to the tiles at SS through a chain of buffers, whose delay falls with the
-  corner, while the kit's one set of extraction rules keeps wire delay the
-  same at every corner.
+- Flat skew at FF reads 85.1 ps on the build of 14412d0 (111.2 ps on the release build), figures only: the specification measures skew at SS.
 - The east column's south arm of the H-tree runs 8 um off its line in the
-  global route, which makes tap 0_1 the latest by about 3 ps (spread
-  3.30 ps against 10 ps).
-- The top's setup at SS is +13.8 ps (was +31.4 ps on 46011b7), on the
-  ingress path from `in_valid` to `u_ingress.skid_data[23]` against its port
-  budget: the skid register's early clock comes 69.7 ps before the
-  reference register's late one, and the enable fans out through three
-  buffers and a hold buffer. Which part moved since 46011b7 was not found,
-  because that build's reports were not kept.
-- Hold at FF is the thinnest margin: +1.8 ps in the tile (a scan path into
-  `g_bank[3].u_bank_unit.slot_data[46]`, a flop that the ECO moved to a
-  later leaf) and +1.8 ps flat. Setup at SS is +3.5 ps in the tile (the
-  input `meas_valid` to `meas_data_q[12]`, against its port budget) and
-  +3.9 ps flat.
+  global route, which made tap 0_1 the latest by about 3 ps on the release
+  build (spread 3.33 ps at SS on the build of 14412d0, against 10 ps).
+- The top's setup at SS is +32.3 ps, on the ingress path from `in_valid`
+  to `u_ingress.skid_data[104]` against its port budget (+13.8 ps on the
+  release build, on the same kind of path).
+- Hold at FF is the thinnest margin: +3.3 ps in the tile, on the input
+  `meas_data[37]` to `meas_data_q[37]` against its port budget (+1.8 ps on
+  the release build), +7.0 ps flat across both levels at FF; the top reads +11.1 ps at FF (the
+  input `in_data[46]` to `u_ingress.skid_data[46]`). Setup at SS is
+  +10.3 ps in the tile (`u_cross_rx.count[2]` to
+  `g_bank[3].u_bank_unit.slot_data[0]`).
 - Three mutants survive: the sequencer's arming moves a header within a
   cycle the specification leaves free, and two were shown to change no
   output (run record Bench against the mutant survivors).
