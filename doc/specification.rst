@@ -112,6 +112,13 @@ its 1,024 local slots plus 4 x 200 = 800 fragment slots, 1,824 slots or 3,648
 cycles of prediction. It sends no fragments of its own in this case, so no
 transmit stall adds to it.
 
+Under uniform motion a tile also waits for its own fragments: the prediction
+unit steps to the next cell only when the current cell's fragments have
+entered its fragment output register, one a cycle, and that register drains
+only when the link transmitter takes the fragment. No bound is derived for
+that wait, so the table's fragment row under uniform motion is the measured
+worst among the velocities run (below), about 980 cycles, not a bound.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
@@ -122,10 +129,11 @@ transmit stall adds to it.
    * - Prediction, 1,024 cells at two cycles
      - 2,048
      - 2,048
-   * - Arriving fragments, up to one slot (two cycles) each, uniform motion
-       of up to two cells a frame (at most 375 fragments a tile)
-     - up to 750
-     - up to 750
+   * - Fragments under uniform motion of up to two cells a frame: arriving
+       ones, up to one slot (two cycles) each (at most 375 a tile, 750
+       cycles), and waits to send the tile's own (measured worst)
+     - up to about 1,000
+     - up to about 1,000
    * - Prediction, worst converging motion (1,824 slots, fragments included)
      - 3,648
      - 3,648
@@ -136,15 +144,21 @@ transmit stall adds to it.
      - about 80
      - about 80
    * - Total, uniform motion of up to two cells a frame
-     - 6,225 to 6,975
-     - 5,200 to 5,950
+     - 6,225 to about 7,225
+     - 5,200 to about 6,200
    * - Total, worst converging motion
      - about 7,825
      - about 6,800
 
 In the top-level testbench's runs at N_TILES = 6 (the sign-off bench at commit
 efdcfc5) a frame took 5,199 to 5,244 cycles, and 5,934 where the motion
-converges on one tile (1,122 bank slots).
+converges on one tile (1,122 bank slots). Two-frame RTL simulations of
+uniform motion at commit 4f3db3d (run record Uniform motion frame times: 144
+velocities of 0.5 to 2 cells a frame on each axis in all four directions,
+the ingress always valid and the output always ready) took at most 6,183
+cycles for the predicting frame at N_TILES = 6 and 7,208 at N_TILES = 8, at
+1.25 to 1.75 cells a frame toward lower columns and higher rows, and at most
+5,817 and 6,845 in the other directions.
 
 The update phase runs at the ingress rate only while each tile has a
 measurement credit. A tile holds 10 credits and gets one beat every N_TILES

@@ -519,4 +519,5 @@ Other records: Hand-off views against flat timing (with the derated
 checks, the load counted once, the inputs without their driver and the
 outputs timed with their wire), Update lane: area and
 timing rework (unplaced estimates), Mutants at the first passing bench (the survivors, with later
-rounds) and Bench against the mutant survivors.
+rounds), Bench against the mutant survivors and Uniform motion frame
+times (RTL frame times, no layout).

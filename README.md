@@ -89,7 +89,7 @@ figures are in its run record (Release 1.0 build from a fresh clone).
 | Thermal keep-out, 30 x 30 um, between the second and third rows, 20 um west of centre, no cells and no M1 to M7 | hard placement blockage over (216.5, 431.0) to (246.5, 461.0) um and M1 to M7 obstructions; 0 cells, 0 special wire or via shapes, and 0 wire or via shapes of the 33,792 routed nets on M1 to M7 inside | `make top-routed-check` on the routed top, build of 14412d0 (its first run on a routed top); `make top-floorplan-check` in CI |
 | Layers: tile M1 to M5; top M1 to M7, tree on M6 and M7; M8 and M9 power | tile: no net above M5; top: no net above M7 and no supply above M9; the tree's nets at 160 nm on M6 and M7 | sign-off routing checks, `make tile-routed-check`, `make top-routed-check` and `make top-taps`, build of 14412d0 |
 | Static IR drop 3% (1% tile, 2% top) | tile 0.58% on VDD and 0.50% on VSS; top 1.24% on VDD and 1.56% on VSS, fed at the bumps with each tile at its run's 72.25 mW; added across the levels 1.83% on VDD and 1.79% on VSS (estimates, typical-only SRAM models) | sign-off ir checks and `scripts/ir_levels.py`, build of 14412d0 |
-| Frame within 8,000 cycles | 5,244 largest (workload), 5,199 to 5,934 over the runs (5,934 where the motion converges on one tile); the update takes 3,072 beats in 3,072 cycles (pace run) | `signoff run` (bench) of the top in CI, commit bbcf416 (RTL of 7d15dfe, unchanged since) |
+| Frame within 8,000 cycles | 5,244 largest (workload), 5,199 to 5,934 over the runs (5,934 where the motion converges on one tile); the update takes 3,072 beats in 3,072 cycles (pace run); 6,183 largest under uniform motion, 7,208 at eight tiles | `signoff run` (bench) of the top in CI, commit bbcf416 (RTL of 7d15dfe, unchanged since); uniform motion: 144 velocities on the RTL of 4f3db3d, not a test (run record Uniform motion frame times) |
 | Size (tile planned at 90,000 cells) | tile 88,901 logic cells (96,311 in all) after synthesis; top top 23,307 logic cells (25,337 in all, 28,000 planned) | sign-off size checks, build of 14412d0 |
 | Bench, bit exact against the model, under 40 s | 13 of 13 bench items pass; 5.0 s of simulation for all ten runs | `signoff run` (bench) of the top in CI, commit bbcf416 |
 | Mutants: 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (3 survivors, 2 shown to change no output) | `signoff run` (mutants) of the top in CI, commit bbcf416 |
