@@ -514,6 +514,28 @@ the stage does not give yet.
      - 0 (router); sign-off drc passes
      - 4,384 (79.3%)
      - Update pace at six tiles
+   * - Tile of 14412d0, whole run in its own folder and the release bars
+     - 14412d0
+     - tile
+     - sign-off: SIGNOFF PASS (29 checks) in both runs
+     - +10.3 (sign-off, SS)
+     - 0.0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 14,446
+     - Update pace at six tiles
+   * - Top on the tile of 14412d0, whole run after the tile's and the release bars
+     - 14412d0
+     - top
+     - sign-off: SIGNOFF PASS (30 checks, levels included); release SIGNOFF PASS (30 checks)
+     - +32.3 (sign-off, SS)
+     - 0.0
+     - +11.1 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 4,384 (79.3%)
+     - Update pace at six tiles
 
 Other records: Hand-off views against flat timing (with the derated
 checks, the load counted once, the inputs without their driver and the

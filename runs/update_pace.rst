@@ -299,6 +299,51 @@ on VDD and 1.79% on VSS (``scripts/ir_levels.py``, limit 3%). The top's
 hold buffers are 4.80% of its cell area (2,886 buffers), SLVT 1.72% of
 31,479 cells, and its utilization 79.32% routed.
 
-Not run on this build: the hand-off views and their check (``make
-handoff-top`` was running when this record was written), the release
-bars, and the gate-level frames.
+Sign-off in each level's own folder and the release bars
+--------------------------------------------------------
+
+On the same databases, nothing rebuilt (every stage of ``make top-final
+tile-views`` read its inputs unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Time
+   * - ``signoff run signoff/dog_tile.toml -j 8``, in the tile's own folder
+     - SIGNOFF PASS, 29 passed, lock and record (15 of 15) compared
+     - 27 min, beside the hand-off check for its last 13
+   * - ``signoff run signoff/dog_tile.toml --release -j 4``
+     - SIGNOFF PASS, 29 passed, lock and record (15 of 15) compared
+     - 56 min, beside the top's runs
+   * - ``signoff run signoff/dog_filter.toml -j 10``
+     - SIGNOFF PASS, 30 passed, ``levels`` included, lock and record (15 of
+       15) compared; drc on 694 of 3,468 windows
+     - 90 min, beside ``make handoff``
+   * - ``signoff run signoff/dog_filter.toml --release -j 8``
+     - SIGNOFF PASS, 30 passed, ``levels`` included, lock and record (15 of
+       15) compared; drc on 694 of 3,468 windows
+     - 115 min, beside ``make handoff-check`` and ``make gate-frame``
+
+Both whole runs read the same figures as the runs before: the tile's setup
++10.3 ps and hold +3.3 ps, the top's setup +32.3 ps and hold +11.1 ps, 448.6
+mW. A first start of the top's whole run, at eleven cores beside the tile's
+release run and the hand-off check, was stopped eight minutes in by the
+kernel's out-of-memory killer.
+
+``make handoff`` wrote the hand-off views of both levels from these runs'
+parasitics (63 min, beside the top's run), and ``make handoff-check`` then
+passed at both corners: at SS the tile views within 12.0 ps of flat setup
+and 16.0 ps of flat hold (flat margins 200.9 and 76.0 ps) and the top's view
+within -4.4 and 23.6 ps (34.7 and 39.1 ps); at FF within 7.9 and 8.7 ps
+(452.3 and 26.2 ps) and -2.5 and 13.2 ps (139.4 and 32.3 ps). The same
+check on the views written the session before, from the first runs'
+parasitics (whose SPEF files differ from these only in their date line), had
+given the same figures at both corners.
+
+``make gate-frame`` on the routed netlists of this build (beside the top's
+release run, 3,202 s) passed: seeds 1 to 23 each shifted random bits into
+all 26 chains, reset for 6 cycles and matched all 3,073 beats of the smoke
+frame, and the eight targeted runs, one for each of the tile's clock gates
+whose enable has a reset term, passed.

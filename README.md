@@ -34,19 +34,18 @@ SIGNOFF PASS for the tile (29 checks) and for the top (30 checks, the record
 included), flat timing passed at SS and FF, and every project script passed
 (see Release 1.0). Main (ten credits) is built again on the frozen outlines,
 the tile from commit e310001's routed database with the ECO of commit
-14412d0 and the top from synthesis on that tile's views. Main is not signed off yet. The tile's whole sign-off run
-with `--record` failed only on two pending rows that had nothing left
-failing under them; with the rows removed, its whole run again on the same
-database said SIGNOFF PASS with 29 checks passed, the record check included. The top's whole run with `--record` said SIGNOFF FAIL
-with 28 checks passed: its only failure, `levels`, read the tile's first
-run in the tile's default folder. A tile run in that folder and a top run
-after it are the next step (signoff/pending, `dog_filter:levels`). The
-release bars (`make release`) and the hand-off views of this build are not
-run yet.
+14412d0 and the top from synthesis on that tile's views. Main is signed off
+at both levels on this build: each level's whole sign-off run in its own
+folder said SIGNOFF PASS, the tile with 29 checks and the top with 30
+(`levels`, which reads the tile's run, included), each with the lock and
+the record compared, and the release bars said SIGNOFF PASS for the tile
+(29 checks) and for the top (30 checks). Flat timing passes at SS and FF, and the
+project's scripts pass on the same build; the hand-off views of this build
+pass their check against flat timing at SS and FF.
 
 | Tile of 14412d0 (ten credits) | Figure | Run |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, 29 checks passed, the record included (second whole run; the first, with `--record`, failed only on two pending rows that nothing failed under any more) | whole sign-off runs of the tile |
+| Sign-off | SIGNOFF PASS, 29 checks passed, the lock and the record compared, in the whole run in the tile's own folder and with the release bars (the first whole run, with `--record`, failed only on two pending rows that nothing failed under any more) | whole sign-off runs of the tile, `signoff run --release` |
 | Setup at SS, TT, FF | +10.3, +86.1, +107.4 ps (`u_cross_rx.count[2]` to `g_bank[3].u_bank_unit.slot_data[0]` at SS) | whole sign-off run of the tile |
 | Hold at SS, TT, FF | +24.7, +16.9, +3.3 ps (the input `meas_data[37]` to `meas_data_q[37]` at FF) | whole sign-off run of the tile |
 | Shift mode setup at SS | +9.10 ns | whole sign-off run of the tile |
@@ -69,7 +68,7 @@ figures are in its run record (Release 1.0 build from a fresh clone).
 
 | Target (the specification's) | Measured | Run and commit |
 |---|---|---|
-| Sign-off of each level | tile SIGNOFF PASS, 29 checks; top SIGNOFF FAIL with 28 checks passed, failing only `levels`, which read the tile's first whole run (SIGNOFF FAIL on its two emptied pending rows, see above; signoff/pending, `dog_filter:levels`); the release bars (`make release`) not run on this build | whole sign-off runs of both levels, build of 14412d0 |
+| Sign-off of each level | tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks, `levels` included; with the release bars, tile SIGNOFF PASS (29 checks) and top SIGNOFF PASS (30 checks) | whole sign-off runs of both levels in their own folders and `signoff run --release` of each (the two runs of `make release`), build of 14412d0 |
 | Clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, one domain, uncertainty 27 ps setup and 8 ps hold | sign-off setup: tile +10.3 ps at SS, +86.1 at TT, +107.4 at FF; top +32.3 ps at SS, +123.2 at TT, +165.8 at FF | sign-off runs, build of 14412d0 |
 | Modes `func` and `shift` (10 ns), full scan | both modes timed at SS, TT and FF; shift setup +9.10 ns (tile) and +8.87 ns (top); every flop a scan flop on a chain, 13,693 in a tile and 5,314 in the top | sign-off runs, `make tile-routed-check` and `make top-routed-check`, build of 14412d0 |
 | Hold at SS and FF | sign-off hold: tile +24.7 ps at SS, +16.9 at TT, +3.3 at FF; top +38.3 ps at SS, +22.1 at TT, +11.1 at FF | sign-off runs, build of 14412d0 |
@@ -98,7 +97,7 @@ figures are in its run record (Release 1.0 build from a fresh clone).
 | No control output unknown after reset | 69 control outputs known for 400 cycles after a 6-cycle reset | `scripts/four_state.py`, in CI on commit eff137a and on the build of 14412d0 |
 | Global route overflow | 0 at both levels | flow logs, build of 14412d0 |
 | DRC, LVS, antennas | tile and top: 0 router violations, sign-off routing, drc and LVS pass (top drc on 694 of 3,468 windows, 69 min inside the whole run; tile drc on 89 of 441); ASAP7 has no antenna rules | sign-off runs, build of 14412d0 |
-| Hand-off views against flat timing (within the flat margin) | not run on this build; on the release build, SS: tile views within 12.6 ps of setup and 14.3 ps of hold (margins 220.8 and 84.8), top view within 4.4 and 22.4 ps (6.3 and 45.8); FF: 7.9 and 8.4 ps (461.2 and 23.3), 2.4 and 12.5 ps (129.0 and 39.7); met | `make handoff-check`, commit 86320bd (release build) |
+| Hand-off views against flat timing (within the flat margin) | SS: tile views within 12.0 ps of setup and 16.0 ps of hold (flat margins 200.9 and 76.0 ps), top view within -4.4 and 23.6 ps (34.7 and 39.1 ps); FF: 7.9 and 8.7 ps (452.3 and 26.2 ps), -2.5 and 13.2 ps (139.4 and 32.3 ps); met | `make handoff` and `make handoff-check`, build of 14412d0 |
 
 ## Using the repository
 
@@ -164,12 +163,6 @@ The top's whole run with `--record` (SIGNOFF PASS, 29 checks) wrote
 
 ## Open items
 
-- Main is not signed off at the top: the top's whole run on the build of
-  14412d0 passed 28 checks and failed `levels`, which read the tile's
-  first whole run (SIGNOFF FAIL on its two emptied pending rows). Next: the
-  tile's whole run in its own folder (`build/signoff/dog_tile`), then the
-  top's whole run, `make release`, and the hand-off views with `make
-  handoff` and `make handoff-check` on this build.
 - Skew inside the tile reads 78.7 ps at SS on the tile of 14412d0 (243.9
   to 322.6 ps; 78.2 ps on e310001, 86.6 ps on the release 1.0 build),
   against the 70 ps that the specification's skew derivation first
@@ -197,8 +190,9 @@ The top's whole run with `--record` (SIGNOFF PASS, 29 checks) wrote
   inside the flat margins (release build). Flat timing, which passes, is
   the figure to use (run record Hand-off views against flat timing).
 - Each output of a hand-off view has one clock-to-output table, from the
-  late path, so hold at the outputs reads up to 22.4 ps optimistic at SS
-  (top view, `out_valid`), within its flat margin of 45.8 ps.
+  late path, so hold at the outputs reads up to 23.6 ps optimistic at SS
+  (top view, `out_valid`, build of 14412d0), within its flat margin of
+  39.1 ps (22.4 ps against 45.8 ps on the release build).
 - Flat skew at FF reads 85.1 ps on the build of 14412d0 (111.2 ps on the release build), figures only: the specification measures skew at SS.
 - The east column's south arm of the H-tree runs 8 um off its line in the
   global route, which made tap 0_1 the latest by about 3 ps on the release
@@ -222,12 +216,14 @@ The top's whole run with `--record` (SIGNOFF PASS, 29 checks) wrote
 - Review row 3's gate-level runs (`make gate-frame`): seeds 1 to 23 each
   shift random bits into all 26 chains, reset for the minimum 6 cycles and
   match all 3,073 beats of the smoke frame, on the routed netlists of the
-  release build's databases (tile of a2a2c0b, top of bd39381; 1,825 s), as
-  before on 30c7024, 039edd6 and 6e5d744. The run adds one targeted run for
-  each clock gate whose enable has a reset term, eight in the tile (each
-  applied in all six tiles at once) and none at the top, and each targeted
-  run fails on a tile netlist with the reset term taken out of its own
-  gate's enable (run record Gate-level frames with targeted preloads).
+  build of 14412d0 (3,202 s, beside the top's release run), as before on
+  the release build's databases (tile of a2a2c0b, top of bd39381) and on
+  30c7024, 039edd6 and 6e5d744. The run adds one targeted run for each
+  clock gate whose enable has a reset term, eight in the tile (each applied
+  in all six tiles at once) and none at the top; all eight passed on this
+  build. Each targeted run was seen to fail on a tile netlist with the
+  reset term taken out of its own gate's enable, on the release build (run
+  record Gate-level frames with targeted preloads).
   Still uncovered: the runs are two-state and zero-delay, the reset state
   is learned from the netlist under test, and a gate's other enable terms
   are not targeted. Rows 7 and 14 rest on a tile assertion and on the link
