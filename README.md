@@ -173,11 +173,13 @@ The top's whole run with `--record` (SIGNOFF PASS, 29 checks) wrote
   ahead of the mean. No limit holds the tile's own skew, and the
   specification derives the design's margin from the tile's skew and the
   tap spread: 82.4 ps flat at SS on the build of 14412d0 (89.9 ps on the release build), within the 100 ps limit (signoff/pending, `tile_clock_skew`).
-- CI took 26.3 min on commit eff137a, above its 20-minute aim, run beside
-  the tile's ECO route (35.5 min on bbcf416, also under load). The RTL
-  checks (the mutant check alone takes 11.7 min) now run beside the tile's
-  synthesis and placement and the top's early stages, which are the longer
-  part.
+- CI takes 35.8 min on commit 4a5aaf0, .ci/run on a fresh clone with an
+  empty HOME and nothing else running, against its 20-minute aim (26.3 min
+  on eff137a and 35.5 min on bbcf416, both beside other runs). The flow's
+  part is the longer: the tile's synthesis and placement alone took 23
+  min, then the floorplan checks, the early sign-off of both levels and
+  the top's synthesis and floorplan; the RTL checks (the mutant check
+  alone takes 11.7 min) run beside it.
 - The tile ECO's route runs two more rounds (about 20 minutes each on the
   tile of 14412d0) for two spacing reports at the SRAM edge at
   x = 78.7 um, which no round clears and which the ECO then counts as no
